@@ -1,0 +1,154 @@
+===========================
+limestone-rip design review
+===========================
+
+The plan was reviewed before design work by reviewers who had taken no part in it and had only the
+requirements and the plan. Each one looked for one kind of failure across the whole design
+(ordinary operation, limits and mode changes, and the budgets), worked concrete cases through it
+and reported only faults with a failing case. Findings R1 to R14 come from that review. A second
+review of the revised plan found S1 to S4. The specification carries the fixes below.
+
+Bench runs are named as the testbench names them, and flow runs by the record or check that
+holds the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The kit's models of all three macros OR a write into the stored word. A counter at 5 plus 1
+       is stored as 7, tag 0x1234 replaced by 0x00FF reads back 0x12FF, and the init walk and
+       clear leave old data.
+     - serious
+     - The project's model of each macro, with the same name and ports, replaces the word
+       and gives X on a read without chip enable. All simulations use it.
+     - forwarding, aging, resets
+   * - R2
+     - Saturating entries at "two epochs old" made the bin depend on the sweep position. Two pages
+       stamped at 2,040 and sampled at 4,106 (2,066 ticks) landed in bins 11 and 31, and one was
+       falsely reported cold.
+     - serious
+     - One threshold on the 13-bit age in both paths. 4,096 ticks or more is bin 31 and past any
+       budget, and the sweep restamps such an entry as 4,096 old. Budgets are 12 bits.
+     - aging
+   * - R3
+     - The sweep's idle test needed the budgets of two entries per bank per visit (8 look-ups a
+       cycle at shift 0), and a copy of the budgets at each bank costs 26,600 flops.
+     - serious
+     - The sweep compares with one IDLE_THRESHOLD register. Region budgets apply on the sample
+       path, where the lane looks them up.
+     - cold
+   * - R4
+     - A third consecutive update to one counter found the port taken by the first two writes,
+       read at edge 13 and was not forwarded. A hot counter ran at half rate and stalled the lanes.
+     - serious
+     - An update whose counter is in flight takes no read slot and adds into the sum in flight,
+       so updates to one counter proceed at one a cycle.
+     - forwarding
+   * - R5
+     - Cold reports can outrun the output (16,384 idle pages against 2,048 cycles an epoch at
+       shift 0, or ``cold_ready`` low for two epochs). A waiting sweep missed its deadline and a
+       page sampled 8,210 ticks later read 18 ticks. A sweep that set the cold bit without waiting
+       lost the report, and the drain after a freeze had no bound.
+     - serious
+     - Neither samples nor the sweep wait on the cold path. The cold bit is set only when the
+       report enters the bank's cold buffer, otherwise a deferral is counted. Samples go ahead of
+       the sweep until it nears its epoch deadline.
+     - cold, ahb
+   * - R6
+     - Each reset cleared only its half of a toggle handshake. After an AHB reset alone the
+       core saw a toggle and ran an access nobody issued, and a core reset in the middle of a read
+       left a response that the fabric side caught at random.
+     - serious
+     - Each reset is synchronized into the other domain and clears that side's half. The slave
+       answers ERROR to core accesses outstanding at, or issued during, either reset or the init
+       walk. Minimum lengths cover the other side's synchronizer.
+     - resets
+   * - R7
+     - With the lane registers behind a gate whose enable is registered a cycle ahead, the first
+       sample after idle was accepted with no clock edge and lost. A reset from idle saw no clock,
+       so ready stayed high through the reset.
+     - serious
+     - Lane capture, valid and ready registers run free. The field gate opens for edge 1 from the
+       valid captured at edge 0, the cold gate stays open while ``cold_valid`` is high, and all
+       enables are forced on during the core reset.
+     - idle, resets
+   * - R8
+     - A paused sweep that still ran one aging pass per epoch kept the bank field as busy as a
+       running one at small shifts (idle at about 47% of full load at shift 0).
+     - serious
+     - While paused with no samples no pass runs and skipped epochs are counted, saturating at 3.
+       The first sample after a skip waits for an exact catch-up pass.
+     - idle power script, aging
+   * - R9
+     - The sizing rule could pick a bank count (29, 31, 18) that a mirrored 4-row field cannot
+       tile, and 4 rows leave no core height at 18 banks. Placed cells also exceed synthesized
+       ones by the hold buffers on about 2,800 SRAM pins, repeaters and clock buffers.
+     - serious
+     - The field has 3 or 4 rows (by core height) of ceil(N/rows) columns, with the last pair
+       single or partly filled. The placed cell count includes those buffers.
+     - trial synthesis and placement record, floorplan check in CI
+   * - R10
+     - A change of time shift binned old stamps at the new scale (1,000 ticks at shift 0 read as
+       2^19 cycles at shift 10).
+     - minor
+     - A TIME_SHIFT write starts the init walk, with the lanes blocked meanwhile.
+     - aging
+   * - R11
+     - An age of 0 ticks (one page twice within a tick, or on both lanes in one cycle) had no bin.
+     - minor
+     - It counts in bin 0.
+     - aging
+   * - R12
+     - A counter can wrap in under two seconds at 2.3 G updates a second.
+     - minor
+     - Counters saturate at 2^32 - 1 and set a sticky overflow bit.
+     - assertion on the saturating add in all bench runs, since no port can preset a counter
+   * - R13
+     - A pop and a push that meet on one cold-queue macro collide on its single port.
+     - minor
+     - The read has priority and the push waits a cycle.
+     - cold
+   * - R14
+     - ``scan_en`` held to a 435 ps budget in func must reach all scan flops and SRAM enables
+       across 310 um, which takes about 385 ps.
+     - minor
+     - ``scan_en`` is a constant 0 in func by case analysis (there is no capture mode) and is
+       timed in shift.
+     - signoff run --early, in both modes
+   * - S1
+     - The catch-up pass saturated entries only after three skipped epochs, so old entries aliased
+       after one or two (a page restamped 4,096 old and sampled after one skipped epoch read a
+       short interval). A sweep enabled again after skipped epochs ran no catch-up.
+     - serious
+     - Catch-up saturates each valid entry whose age is below the idle time, and all of them once
+       the idle time reaches 4,096 ticks. Enabling the sweep with skipped epochs starts a catch-up
+       pass first.
+     - aging
+   * - S2
+     - Clearing a toggle in a one-sided reset changed its level, which the other side could take
+       for a real request or response.
+     - serious
+     - The crossing is a four-phase level handshake whose reset level is its idle level. A falling
+       request never starts an access, and after a reset the core waits to see the request low
+       once before it takes one.
+     - resets
+   * - S3
+     - A TIME_SHIFT write started the walk while samples were still in the bank pipelines, so a
+       word written back after the walk could carry a stamp at the old scale.
+     - serious
+     - The write sets shift_pending and blocks the lanes. The shift applies and the walk starts
+       only when the block has drained.
+     - aging
+   * - S4
+     - Firmware had no valid count to wait after an epoch freeze under load, because the drain
+       time was not bounded.
+     - serious
+     - The drain is bounded at 1,484 core cycles from full queues with the sweep urgent, and
+       firmware waits 2,048. STATUS.drained is exact.
+     - ahb

@@ -1,0 +1,569 @@
+=======================
+limestone-rip interface
+=======================
+
+limestone-rip is seen from outside through two sample lanes and a cold-page output on core_clk,
+an AHB-Lite slave on fab_clk, and the scan ports. The behaviour behind them (page map, bins,
+sweep, cold rules and the derivation of the sizes) is given in the limestone-rip specification,
+and the section names below refer to it.
+
+Ports
+=====
+
+All ports are single-ended and named as in the top module ``limestone_rip``. Inputs are sampled
+at the rising edge of their clock. ``sampleN_ready`` and the ``cold_*`` outputs come from
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 11 9 40
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 0.869 ns (1.15 GHz), centre of the south edge
+   * - ``fab_clk``
+     - in
+     - 1
+     -
+     - south
+     - fabric clock, 2.0 ns, asynchronous to core_clk
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core_clk
+     - south
+     - core reset, active low, synchronous
+   * - ``ahb_hresetn``
+     - in
+     - 1
+     - fab_clk
+     - south
+     - AHB reset, active low, synchronous
+   * - ``sample0_valid``, ``sample1_valid``
+     - in
+     - 1
+     - core_clk
+     - west
+     - lane holds a sample
+   * - ``sample0_ready``, ``sample1_ready``
+     - out
+     - 1
+     - core_clk
+     - west
+     - lane takes a sample at this edge if valid is high
+   * - ``sample0_page``, ``sample1_page``
+     - in
+     - 30
+     - core_clk
+     - west
+     - page number, region in bits 29:24
+   * - ``sample0_write``, ``sample1_write``
+     - in
+     - 1
+     - core_clk
+     - west
+     - access was a write
+   * - ``cold_valid``
+     - out
+     - 1
+     - core_clk
+     - east
+     - a cold record is presented
+   * - ``cold_ready``
+     - in
+     - 1
+     - core_clk
+     - east
+     - consumer takes the record at this edge
+   * - ``cold_page``
+     - out
+     - 30
+     - core_clk
+     - east
+     - page number of the record
+   * - ``cold_region``
+     - out
+     - 6
+     - core_clk
+     - east
+     - ``cold_page[29:24]``, repeated for the consumer
+   * - ``cold_cause``
+     - out
+     - 1
+     - core_clk
+     - east
+     - 0 reuse past budget, 1 idle past threshold
+   * - ``cold_write``
+     - out
+     - 1
+     - core_clk
+     - east
+     - write bit of the sample for a reuse record, 0 for an idle record
+   * - ``cold_epoch``
+     - out
+     - 2
+     - core_clk
+     - east
+     - now[12:11] when the record was made
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - fab_clk
+     - south
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 16
+     - fab_clk
+     - south
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - fab_clk
+     - south
+     - transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - fab_clk
+     - south
+     - write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - fab_clk
+     - south
+     - transfer size, only 2 (32 bits) is accepted
+   * - ``ahb_hburst``
+     - in
+     - 3
+     - fab_clk
+     - south
+     - ignored
+   * - ``ahb_hprot``
+     - in
+     - 4
+     - fab_clk
+     - south
+     - ignored
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - fab_clk
+     - south
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - fab_clk
+     - south
+     - previous transfer on the bus has completed
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - fab_clk
+     - south
+     - this slave's transfer completes
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - fab_clk
+     - south
+     - read data
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - fab_clk
+     - south
+     - 0 OKAY, 1 ERROR
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - scan shift, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - south
+     - chain inputs, 15 on core_clk and bit 15 on fab_clk
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - south
+     - chain outputs, inverted with respect to the chain inputs
+
+The port budgets and the shift-mode clocks are given in the specification, sections Timing and
+Scan.
+
+Sample lanes
+============
+
+The two lanes are identical and independent. A sample is accepted at a rising edge of core_clk at
+which its valid and ready are both high, and the page and write bit are taken at that edge. Ready
+is a register and does not depend on valid in the same cycle. A source may hold valid and change
+the page while ready is low, and may drop valid without a transfer. Both lanes can be accepted at
+one edge.
+
+Ready is low while the lanes are blocked or stopped (specification, Flow control and queue sizes).
+With both lanes valid in each cycle on a random page mix and the sweep running, stop is raised so
+rarely that the lanes take 2.0 samples a cycle over any test window. A pass forced by
+CONTROL.force_pass in the second half of an epoch is urgent from its start, and ready can then be
+low for up to 512 cycles.
+
+An accepted sample is counted in SAMPLE_COUNT and, when its bank is not tracked, in
+UNTRACKED_COUNT. A tracked sample then changes the histogram and the cold output as given in the
+specification, section Sample processing. An uncontended hit is written to its counter 11 core
+cycles after acceptance.
+
+Cold output
+===========
+
+A record is presented with ``cold_valid`` high and is taken at a rising edge at which
+``cold_ready`` is also high. The record is held unchanged while ``cold_valid`` is high and
+``cold_ready`` is low. ``cold_ready`` may be low for any time. Reports are then deferred in the
+banks and counted in DEFERRED_COUNT, and no sample or sweep waits.
+
+Records made by one bank leave in the order in which the bank made them. The order between
+records of different banks is free. A record that enters the cold queue is counted in
+COLD_COUNT and leaves the port once, unless a core reset empties the queue first.
+
+AHB-Lite slave
+==============
+
+The slave follows the AMBA 3 AHB-Lite Protocol Specification (sections on transfers, slave
+response and the ERROR response). It takes an address phase when ``ahb_hsel``, ``ahb_htrans[1]``
+and ``ahb_hready`` are high. NONSEQ and SEQ transfers are handled alike, so a burst is a sequence
+of single accesses. IDLE and BUSY transfers get a zero-wait OKAY and have no effect.
+
+Only 32-bit transfers (``ahb_hsize`` = 2) to word-aligned addresses are accepted. A transfer of
+another size, to an unaligned or unmapped address, a write to a read-only register or a read of a
+write-only register gets the two-cycle ERROR response and has no effect.
+
+ID is answered by the slave with no wait states. Any other access needs the core and takes the
+round trip of the configuration handshake as wait states. The number of wait states depends on the
+clock phases and is not fixed. A write completes once the core has performed it, so a read issued
+after a completed write returns the stored value.
+
+Registers
+=========
+
+Addresses are byte addresses of 32-bit words. Unlisted bits read 0 and are ignored on writes.
+Reset values are those after a core reset, and an AHB reset alone changes none of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 14 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x0000
+     - ID
+     - RO
+     - 0x4C520100
+     - block identifier, answered by the slave
+   * - 0x0004
+     - CONTROL
+     - RW
+     - 0x00000001
+     - sweep enable, freeze, forced pass
+   * - 0x0008
+     - STATUS
+     - RO
+     - 0x00000002
+     - state of the walk, drain and sweep, sticky errors
+   * - 0x000C
+     - STATUS_CLEAR
+     - WO
+     -
+     - clears sticky STATUS bits
+   * - 0x0010
+     - TIME_SHIFT
+     - RW
+     - 0
+     - [4:0] shift, a value above 19 is stored as 19
+   * - 0x0014
+     - IDLE_THRESHOLD
+     - RW
+     - 0x00000FFF
+     - [11:0] idle threshold of the sweep, in ticks
+   * - 0x0018
+     - COARSE_TIME
+     - RO
+     - 0
+     - [12:0] ``now`` when the core performs the read
+   * - 0x001C
+     - HIST_INDEX
+     - RW
+     - 0
+     - [10:0] counter index {region, bin}
+   * - 0x0020
+     - HIST_DATA
+     - RO
+     - 0
+     - counter at HIST_INDEX, then HIST_INDEX increments modulo 2,048
+   * - 0x0024
+     - HIST_CLEAR
+     - WO
+     -
+     - clears one counter or all
+   * - 0x0028
+     - SAMPLE_COUNT
+     - RO
+     - 0
+     - samples accepted on both lanes, including untracked ones, wraps at 2^32
+   * - 0x002C
+     - UNTRACKED_COUNT
+     - RO
+     - 0
+     - accepted samples with an untracked bank, wraps at 2^32
+   * - 0x0030
+     - DEFERRED_COUNT
+     - RO
+     - 0
+     - cold reports deferred for a full cold buffer, saturates at 2^32 - 1
+   * - 0x0034
+     - COLD_COUNT
+     - RO
+     - 0
+     - records pushed into the cold queue, wraps at 2^32
+   * - 0x0100 + 4r
+     - BUDGET[r], r = 0 to 63
+     - RW
+     - 0x00000FFF
+     - [11:0] budget of region r, in ticks
+
+The STATUS reset value is the value read once the init walk after the reset has ended.
+
+.. list-table:: CONTROL
+   :header-rows: 1
+   :widths: 10 18 12 60
+
+   * - Bit
+     - Field
+     - Reset
+     - Function
+   * - 0
+     - sweep_enable
+     - 1
+     - age passes run with idle reports, 0 pauses the sweep
+   * - 1
+     - freeze
+     - 0
+     - blocks both lanes, the sweep keeps running
+   * - 2
+     - force_pass
+     - 0
+     - a write of 1 starts an age pass if none is active, reads 0
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 10 18 12 60
+
+   * - Bit
+     - Field
+     - Reset
+     - Function
+   * - 0
+     - init_busy
+     - 0
+     - an init walk is running
+   * - 1
+     - drained
+     - 1
+     - no sample between the lane capture registers and the histogram SRAM writes
+   * - 2
+     - catchup_busy
+     - 0
+     - a catch-up pass is running
+   * - 4:3
+     - skip_count
+     - 0
+     - epochs skipped while paused and idle, saturates at 3
+   * - 5
+     - hist_overflow
+     - 0
+     - sticky, a counter saturated
+   * - 6
+     - parity_error
+     - 0
+     - sticky, an entry with a parity error was found
+   * - 7
+     - shift_pending
+     - 0
+     - a TIME_SHIFT write waits for the drain
+
+An access other than ID during an init walk is answered with ERROR, so a completed read of
+STATUS always returns init_busy as 0. Firmware recognizes the end of a walk by the first access that
+completes with OKAY.
+
+.. list-table:: STATUS_CLEAR and HIST_CLEAR
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Register
+     - Bit
+     - Write of 1
+   * - STATUS_CLEAR
+     - 5
+     - clears STATUS.hist_overflow
+   * - STATUS_CLEAR
+     - 6
+     - clears STATUS.parity_error
+   * - HIST_CLEAR
+     - 0
+     - clears the counter at HIST_INDEX, then HIST_INDEX increments modulo 2,048
+   * - HIST_CLEAR
+     - 1
+     - clears all 2,048 counters (a walk of 256 cycles), HIST_INDEX is unchanged
+
+A HIST_CLEAR write with both bits set clears all counters and leaves HIST_INDEX unchanged.
+
+The histogram is read by writing HIST_INDEX once and reading HIST_DATA repeatedly, which returns
+the counters in index order. The index of a counter is {region[5:0], bin[4:0]}, so the 32 bins of
+one region are consecutive.
+
+A write to TIME_SHIFT, IDLE_THRESHOLD, a BUDGET or CONTROL.sweep_enable applies to the samples
+accepted, and the passes started, after the write completes. For those between the arrival of the
+request at the core and the completion of the write, either value can apply. A write to TIME_SHIFT
+sets shift_pending and is followed by the walk described in the specification, section Time-shift
+change. Firmware writes TIME_SHIFT again only after shift_pending reads 0.
+
+Freeze and drain
+================
+
+After the AHB write that sets CONTROL.freeze completes, no sample is accepted, and STATUS.drained
+reads 1 no later than 2,048 core cycles (1.78 us) later. STATUS.drained is exact, so firmware may
+also poll it. The bound holds while no force_pass, histogram access, histogram clear or TIME_SHIFT
+write is made during those cycles. Once drained, HIST_DATA reads return the final counts of all
+samples accepted before the freeze.
+
+Resets at the ports
+===================
+
+Let R0 be the first core_clk edge at which ``core_rst_n`` is sampled low and R1 the first edge at
+which it is sampled high again. ``core_rst_n`` must be low for at least 24 core cycles and
+``ahb_hresetn`` for at least 8 fab cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Behaviour at the ports
+   * - core reset, lanes
+     - No sample is accepted at edge R0+3 or later. Samples accepted at edges R0 to R0+2 leave
+       no trace after the reset. Ready stays low until the init walk and the histogram clear
+       have ended, no later than 600 core cycles after R1.
+   * - core reset, cold output
+     - ``cold_valid`` is low at edge R0+3 and later. A record taken before then is a valid
+       record. The cold queue is empty after the reset.
+   * - core reset, AHB
+     - ID is answered normally throughout. An access outstanding at R0 completes with ERROR, or
+       with OKAY if the core had performed it just before R0, in which case the reset undoes it.
+       Any other access issued after R0 and before the init walk has ended gets ERROR and has no
+       effect.
+   * - core reset, state
+     - Registers, counts and status bits take their reset values, the histogram reads 0 and all
+       last-touch entries are invalid. ``now`` restarts from 0 at R1.
+   * - AHB reset
+     - From the second fab_clk edge at which ``ahb_hresetn`` is sampled low, and while it stays
+       low, the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY and takes no
+       transfer. An access in progress is abandoned and may or may not take effect
+       in the core. Lanes, cold output, configuration and counts are not affected.
+   * - first access after a reset
+     - After an AHB reset of at least the minimum length, an access in the first cycle after the
+       release completes normally. After a core reset, an access other than ID gets ERROR until
+       the init walk has ended.
+
+Requests that meet
+==================
+
+The table gives the outcome wherever two requests can meet on one address or resource, or states
+that their order is free. Lanes are served in the order lane 0, then lane 1, wherever they meet in
+one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - both lanes to one bank in one cycle
+     - Both samples are queued and lane 0 is served first. Lane 1 waits at least one cycle, so its
+       latency exceeds 11 cycles. Nothing is lost.
+   * - both lanes to one word in one cycle, different entries
+     - Served as two read-modify-writes of the word in lane order. The second takes the word
+       written by the first, so both entries are updated.
+   * - both lanes to one entry in one cycle, different pages
+     - Lane 0's sample is processed first. Lane 1's sample then finds lane 0's tag, misses and
+       installs its page.
+   * - both lanes to one page in one cycle
+     - Lane 0's sample is processed as usual. Lane 1's sample then hits with age 0 and counts in
+       bin 0 of the region, and clears the cold bit, since age 0 is within any budget. A reuse
+       record made by lane 0 is still delivered.
+   * - one page on consecutive cycles
+     - The second sample reads the entry written by the first (word forwarding or a one-cycle
+       stall), and its age is the number of ticks between the two.
+   * - a sample and the sweep on one word
+     - The bank serves them one after the other, and the order is free. Each sees the word
+       written by the other. The histogram counts are the same in either order. The cold records
+       are those of the order served, so one order can give an idle record where the other gives
+       a reuse record or none.
+   * - one counter from several banks in one cycle
+     - Merged by the crossbar into one update whose count is the number of samples.
+   * - one counter in consecutive cycles
+     - Forwarded at the histogram bank at one update a cycle. The counter ends at its old value
+       plus the number of updates, saturated at 2^32 - 1.
+   * - HIST_DATA read against updates
+     - The read is atomic. It returns the counter between two updates and includes all updates
+       accepted by the histogram bank before it. Whether the updates of samples still in the banks
+       are included is free. After a freeze has drained the value is exact.
+   * - single clear against updates
+     - Each update is counted either before the clear, and cleared with it, or after it, and
+       not lost or counted twice.
+   * - clear of all counters against updates
+     - Updates arriving during the walk are held and added after it. A HIST_DATA read or a single
+       clear issued after the clear write completes sees the cleared histogram plus the updates
+       that followed it.
+   * - sticky STATUS bit set and cleared in one cycle
+     - The order is free and the bit may read 0 or 1.
+   * - cold report with the bank's cold buffer full
+     - No record. The entry keeps cold 0, DEFERRED_COUNT increments, and the page is reported
+       by a later pass or hit.
+   * - cold report with the cold queue full
+     - The collector holds its inputs, the banks' buffers fill and further reports are deferred
+       as above. Records already queued are kept.
+   * - pop and push on one cold-queue macro
+     - The pop is served and the push waits one cycle. Nothing is lost and the queue order is
+       kept. At the port this is at most a one-cycle gap between records.
+   * - AHB access during a core reset
+     - ERROR except ID, as in Resets at the ports.
+   * - AHB access during the init walk after a reset
+     - ERROR except ID, with no effect.
+   * - AHB access during a time-shift walk
+     - ERROR except ID, with no effect. Before the walk starts (shift_pending 1) accesses complete
+       normally.
+   * - AHB access during a clear of all counters
+     - A HIST_DATA read or HIST_CLEAR write is performed after the walk. Other registers are
+       accessed normally.
+   * - CONTROL.force_pass while a pass is active
+     - Ignored.
+   * - lane valid while epochs were skipped
+     - Ready is already low. The catch-up pass starts, and ready rises when it has ended (512
+       cycles at shift 0).

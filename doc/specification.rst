@@ -1,0 +1,962 @@
+===========================
+limestone-rip specification
+===========================
+
+limestone-rip is the reuse-interval profiler of the CXL memory-expander controller. It takes two
+streams of page numbers from the controller's request pipeline and measures, for each page, how
+long the page went untouched before the current access. Each interval is binned by log2 and counted
+in a histogram of 64 regions by 32 bins, which firmware reads over AHB-Lite on the fabric clock. A
+background sweep ages the stored last-touch times so that no interval aliases, and pages that stay
+idle past a threshold, or come back after an interval past their region's budget, are reported on
+a cold-page output.
+
+The block is hardened flat in ASAP7 as one level, at 1.15 GHz (core_clk, 0.869 ns) at SS 0.63 V
+100 C, with the extended-life grade applied by the project's constraints. It holds about 80,000
+placed cells and NUM_BANKS + 10 SRAM macros, 42 at the planned 32 banks. Data flows from west to
+east. Samples enter on the west edge, are looked up in the bank field in the centre, and leave as
+histogram updates and cold records in the east strip.
+
+The ports and registers are specified in the limestone-rip interface document.
+
+Parameters
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Name
+     - Value
+     - Meaning
+   * - NUM_BANKS
+     - 32 (18 to 36)
+     - last-touch banks, the only sizing parameter of the top level
+   * - BANK_BITS
+     - 6
+     - width of a bank index (covers 36)
+   * - ROWS
+     - 4
+     - banks per column (bank b is in column b/4, row b%4)
+   * - NUM_COLUMNS
+     - (NUM_BANKS+3)/4
+     - 8 at 32 banks
+   * - NUM_PAIRS
+     - (NUM_COLUMNS+1)/2
+     - column pairs, bank b is in pair b/8 (4 at 32 banks)
+   * - QUEUE_DEPTH
+     - 16
+     - bank request queue entries
+   * - STOP_LEVEL
+     - 6
+     - a bank raises queue_high when its next occupancy is 6 or more
+   * - RESULT_SLOTS
+     - 4
+     - results a bank may hold or have in flight, reserved at read issue
+   * - XBAR_CREDITS
+     - 2
+     - crossbar input buffer entries per bank, as credits held by the bank
+   * - HIST_CREDITS
+     - 4
+     - histogram bank input queue entries, as credits held by the crossbar
+   * - COLD_BUFFER
+     - 2
+     - cold report buffer entries per bank
+   * - COLD_CREDITS
+     - 1
+     - cold collector input register per bank, as a credit held by the bank
+   * - COLD_QUEUE
+     - 512
+     - cold queue entries in two 256x34 macros
+   * - MAX_SHIFT
+     - 19
+     - largest time shift, a larger written value is stored as 19
+   * - DRAIN_CYCLES
+     - 2,048
+     - core cycles within which a freeze always drains (see Freeze and drain)
+
+The sizes from QUEUE_DEPTH to COLD_CREDITS are derived in Flow control and queue sizes. The
+first synthesis counts cells, and NUM_BANKS is then set to come nearest 80,000 placed cells. Placed
+cells are the synthesized cells plus the hold buffers on about 2,800 SRAM input pins (one or two
+each), the repeaters on the long nets and the clock buffers.
+
+Units
+=====
+
+The SRAMs, the clock gate and the synchronizer sit behind wrappers (``lr_sram_256x64``,
+``lr_sram_256x32``, ``lr_sram_256x34``, ``lr_clock_gate`` and ``lr_sync``). The clock gate is an
+ICG whose test enable is ``scan_en``, and the synchronizer has two flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 45 15
+
+   * - Unit
+     - Clock
+     - Function
+     - Cells (estimate)
+   * - ``lr_ingress`` (x2)
+     - core, capture free running
+     - lane capture, page map, budget look-up, ready
+     - 2,500
+   * - ``lr_distribute``
+     - core, pair clocks
+     - one registered hop from the map register to the bank columns, stop
+     - 2,500
+   * - ``lr_bank`` (x NUM_BANKS)
+     - core, bank clock
+     - request queue, read-modify-write of its 256x64 SRAM with word forwarding, age, bin,
+       budget test, sweep walk, result and cold buffers
+     - 1,700 each, 54,000
+   * - ``lr_sweep``
+     - core, free running
+     - pass schedule, skipped epochs, catch-up, init walk control, idle time
+     - 400
+   * - ``lr_hist_xbar``
+     - core, histogram clock
+     - NUM_BANKS to 8 crossbar that merges same-counter updates of one cycle
+     - 6,000
+   * - ``lr_hist_bank`` (x8)
+     - core, histogram clock
+     - counter read-modify-write on a 256x32 SRAM with same-counter forwarding, readout, clear
+     - 600 each, 4,800
+   * - ``lr_cold_collect``, ``lr_cold_queue``
+     - core, cold clock
+     - arbitration of bank reports into a 512-entry FIFO on two 256x34 SRAMs, output register
+     - 3,000
+   * - ``lr_timebase``
+     - core, free running
+     - prescaler by the time shift, 13-bit coarse time
+     - 300
+   * - ``lr_csr_core``
+     - core, configuration clock
+     - budgets (64 x 12 bits), threshold, shift, control, status, counters, histogram access
+     - 2,500
+   * - ``lr_ahb_slave``
+     - fab
+     - AHB-Lite decode, wait states, request handshake to the core
+     - 1,000
+   * - ``lr_clock_control``
+     - core, free running
+     - reset register, activity tracking, gate enables
+     - 300
+
+Page map
+========
+
+A page maps to one entry of a direct-mapped table of 16,384 entries. The tag is page[29:14]
+and the region is page[29:24], which is also tag[15:10]. The slot is::
+
+    fold(tag) = tag[13:0] ^ {tag[5:0], tag[15:8]}
+    s         = page[13:0] ^ fold(tag)
+    word      = s[8:1]
+    entry     = s[0]
+
+The fold spreads pages that share their low bits but differ in the tag (the same offset in
+several regions, for example) over different banks and words.
+
+The bank is (s[13:9] + rot) mod M, where M is the larger of NUM_BANKS and 32. The rotation rot is
+zero up to 32 banks. Above 32 banks it is the region reduced below M by one conditional
+subtraction (region - M when region is M or more). Pages of different regions then start at
+different banks and the load covers all M banks. At 36 banks the busiest bank takes 1.06 times the
+mean load.
+
+A sample is tracked when its bank is below NUM_BANKS, which always holds from 32 banks up. Below
+32 banks the pages with s[13:9] of NUM_BANKS or more are untracked. They are accepted and counted
+in UNTRACKED_COUNT, and dropped at the map register without reaching a bank. Their share of a
+uniform page mix is 1 - NUM_BANKS/32 (43.75% at 18 banks).
+
+The map is invertible at any bank count, so a bank rebuilds the page number of a cold report
+from the stored tag, the bank index, the word and the entry::
+
+    s[13:9]     = (bank >= rot) ? bank - rot : bank + M - rot
+    s[8:0]      = {word, entry}
+    page[13:0]  = s[13:0] ^ fold(tag)
+    page[29:14] = tag
+
+For example, page 0x12345678 has tag 0x48D1 (region 18), fold 0x1999 and slot 0x0FE1. At 32 banks
+it is held in bank 7, word 240, entry 1.
+
+Entry and time formats
+======================
+
+A word of a last-touch bank holds entry 0 in bits 31:0 and entry 1 in bits 63:32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Content
+   * - 15:0
+     - tag
+     - page[29:14]
+   * - 26:16
+     - stamp
+     - coarse time of the last touch, bits 10:0
+   * - 28:27
+     - epoch
+     - coarse time of the last touch, bits 12:11
+   * - 29
+     - valid
+     - entry holds a page
+   * - 30
+     - cold
+     - page has been reported and not touched within budget since
+   * - 31
+     - parity
+     - XOR of bits 30:0, so that the entry has even parity
+
+Parity is written with each entry. The all-zero entry written by the init walk is invalid and
+has correct parity.
+
+The coarse time ``now`` is 13 bits, {epoch[1:0], stamp[10:0]}. It advances by one tick at the end
+of every 2^shift-th core cycle, with shift from 0 to 19. After a core reset ``now`` and the
+prescaler are 0, and cycles are counted from the first cycle after the reset is released. An epoch
+is 2,048 ticks, and an epoch starts at the tick at which now[10:0] becomes 0.
+
+The age of an entry is a = (now - {epoch, stamp}) mod 8,192. A bank operation, sample or sweep,
+reads ``now`` in the cycle in which it computes its age register, which is the cycle after its raw
+read data is registered. For an uncontended sample accepted at edge 0 this is the value of ``now``
+after edge 4.
+
+Sample processing
+=================
+
+One sample is one read-modify-write of one word of its bank. The bin of an age a is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Age a (ticks)
+     - Bin
+   * - 0
+     - 0
+   * - 1 to 4,095
+     - shift + floor(log2 a), at most 30
+   * - 4,096 or more (saturated)
+     - 31, and past any budget
+
+The highest exact bin is shift + 11, for ages from 2,048 to 4,095 ticks. A page sampled twice
+within one tick, or by both lanes in one cycle, has age 0 and counts in bin 0. The counter index is
+{region[5:0], bin[4:0]}.
+
+Each region has a 12-bit budget (reset value 4,095). The outcome of a sample depends on the entry
+at its slot:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Entry found
+     - Counter
+     - Report
+     - Entry written
+   * - invalid, tag mismatch, or parity error
+     - none
+     - none
+     - {tag, now, valid 1, cold 0}
+   * - hit, a at or below budget
+     - {region, bin} + 1
+     - none
+     - now, cold 0
+   * - hit, a past budget, cold 0
+     - {region, bin} + 1
+     - reuse
+     - now, cold 1 if the report enters the cold buffer, else cold 0
+   * - hit, a past budget, cold 1
+     - {region, bin} + 1
+     - none
+     - now, cold 1
+
+A parity error also sets STATUS.parity_error. A reuse report carries cause 0 and the write bit of
+the sample. When the cold buffer has no room, the report is dropped, the entry keeps cold 0 and the
+bank counts one deferral, so the page is reported again by a later hit or pass. The other entry of
+the word is written back unchanged.
+
+Pipeline
+========
+
+The uncontended path of one sample, by core clock edge after the handshake at edge 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - Edge
+     - Register
+     - Unit and clock
+   * - 0
+     - lane capture (page, write bit, valid)
+     - ``lr_ingress``, free running
+   * - 1
+     - map record (bank, word, entry, tag, budget, write bit)
+     - ``lr_ingress``, field clock
+   * - 2
+     - column request, both lanes
+     - ``lr_distribute``, pair clock
+   * - 3
+     - bank arbitration, SRAM read address captured
+     - ``lr_bank``, bank clock
+   * - 4
+     - raw 64-bit read data
+     - ``lr_bank``
+   * - 5
+     - entry select, parity, tag compare, word forwarding, 13-bit age
+     - ``lr_bank``
+   * - 6
+     - bin, budget test, SRAM write captured, result and cold report
+     - ``lr_bank``
+   * - 7
+     - crossbar input buffer at the east
+     - ``lr_hist_xbar``, histogram clock
+   * - 8
+     - merged update at the histogram bank
+     - ``lr_hist_xbar`` to ``lr_hist_bank``
+   * - 9
+     - histogram SRAM read address captured
+     - ``lr_hist_bank``
+   * - 10
+     - read data
+     - ``lr_hist_bank``
+   * - 11
+     - sum written to the SRAM
+     - ``lr_hist_bank``
+
+The counter is written at edge 11, which meets the bound of 11 cycles (9.56 ns) with no cycle to
+spare. No stage can be added to this path.
+
+A bank SRAM has one port. A read at edge r writes at edge r+3, and a read may issue at r only if
+no read issued at r-3, so a bank serves at most one read-modify-write every two cycles. Two reads
+of one word never issue at consecutive edges, and the second is stalled a cycle. A read two edges
+after a read of the same word takes the earlier operation's written word from a register captured
+at its write edge. An init write takes a write slot only.
+
+A histogram SRAM follows the same scheme with a two-cycle loop. A read at edge r writes at r+2, and
+a read may issue at r only if no read issued at r-2.
+
+Flow control and queue sizes
+============================
+
+Lanes
+-----
+
+Each ``sampleN_ready`` is a register, loaded with the inverse of (stop or block) at each edge. A
+sample is accepted at an edge where valid and ready are both high. After acceptance it reaches its
+bank queue without a stall and is not dropped, except for an untracked sample, which is counted and
+dropped at the map register. The lanes are blocked during the core reset, an init walk (after a
+reset also the histogram clear), a catch-up pass, a skipped epoch (skip_count above 0),
+CONTROL.freeze and a pending time shift.
+
+Stop loop and bank queue
+------------------------
+
+A bank serves 0.5 operations a cycle. At 32 banks a random page mix brings 2/32 = 0.0625 samples
+a cycle to each bank, and the sweep at shift 0 needs 256 operations per 2,048 cycles (0.125 a
+cycle), so the bank port is loaded to 37.5% with the sweep running. Samples go ahead of a
+non-urgent sweep, which can delay a sample by at most three cycles (the write slots of three sweep
+reads already issued).
+
+The stop level is set from the queue's tail. In a Markov model of one bank, with each lane hitting
+the bank with probability 1/32 in each cycle, the port rule above and a sweep that takes any
+slot the samples leave, the queue holds k or more entries with these probabilities:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - k
+     - sweep idle
+     - sweep in all free slots
+   * - 4
+     - 2.2e-7
+     - 1.1e-5
+   * - 5
+     - 3.9e-9
+     - 2.7e-7
+   * - 6
+     - 7.9e-11
+     - 4.7e-9
+   * - 7
+     - 1.5e-12
+     - 6.3e-11
+
+At STOP_LEVEL 6 the 32 banks stop the lanes at most once in 6.6 million cycles with the sweep
+running all the time, and once in about 22 million cycles over a real epoch at shift 0, where a
+pass runs for about 585 of 2,048 cycles. A level of 4 would stop the lanes every 2,800 cycles.
+
+The queue depth follows from the latency of the stop loop. A bank registers queue_high at edge t
+when its next occupancy is 6 or more, and it then holds at most 7 entries, because it was below 6
+and takes at most two a cycle. ``lr_distribute`` ORs queue_high over the banks and the ready
+registers load it at edge t+1, so ready is low from edge t+2. Samples enter a bank queue three
+edges after acceptance, so the samples accepted at edges t-2 to t+1 are still on their way. All
+eight of them (four edges, two lanes) can go to the same bank, which then holds 7 + 8 = 15 entries.
+QUEUE_DEPTH is 16, which leaves one spare entry.
+
+Results, crossbar and histogram credits
+---------------------------------------
+
+A bank reserves a result slot when it issues a sample read and frees it when the result leaves for
+the crossbar. A bank issues at most three reads in three cycles, and their results appear three
+edges later. A credit spent on a result sent at edge e returns for a result at edge e+3 (crossbar
+buffer at e+1, merge and pop at e+2). Two credits therefore carry two results per three cycles,
+more than the bank's 0.5 a cycle, and RESULT_SLOTS of 4 covers three reads in flight plus the third
+result of a burst waiting one cycle for a credit. A bank holds its clock on while any credit is
+outstanding, so that no credit pulse is missed.
+
+An update sent to a histogram bank at edge e is popped at its read at e+1, and the credit can be
+spent again at e+2. HIST_CREDITS of 4 covers this two-cycle loop at one update a cycle, plus the
+two cycles that a new counter can wait for a read slot. A histogram bank serves 0.5 updates of
+distinct counters a cycle against an average of 0.25 at two hits a cycle, and any number of
+updates to one counter at one a cycle.
+
+When the histogram falls behind, credits stay out, the crossbar buffers and result slots fill, the
+banks stop issuing sample reads, their queues grow and stop holds the lanes. No update is dropped
+at any point of this chain.
+
+Cold credits
+------------
+
+A sweep visit can report both entries of a word in one operation, so COLD_BUFFER is 2. The collector pushes at most one record a cycle for all the banks, so one credit per
+bank (COLD_CREDITS) is enough. The cold path does not hold a sample or the sweep. A report that
+finds the bank's cold buffer full is deferred as described in Sample processing.
+
+Histogram
+=========
+
+The histogram holds 2,048 counters of 32 bits in eight 256x32 SRAMs. The histogram bank of a
+counter is region[2:0] and its SRAM address is {region[5:3], bin[4:0]}.
+
+In each cycle the crossbar picks, for each histogram bank, one of the source heads that belong to
+it by round robin. The other heads with the same 11-bit counter index join it, and one update
+with a count of 1 to NUM_BANKS is sent if a credit is held. All joined heads are popped and their
+credits returned.
+
+An update whose counter is in flight (read issued, not yet written) takes no read slot and adds its
+count into that operation's sum. An update whose counter is being written in the current cycle
+becomes a forwarded operation, which takes the written value plus its count and writes in the next
+free write slot without a read. A run of updates to one counter therefore proceeds at one update a
+cycle. Counters saturate at 2^32 - 1 and set STATUS.hist_overflow.
+
+A single read or clear from the AHB side is executed when its counter is not in flight, so it is
+ordered after all updates already accepted by the histogram bank. A clear of all counters walks
+256 addresses in all histogram banks at once, and updates that arrive meanwhile are held until the
+walk ends.
+
+Sweep
+=====
+
+The sweep walks the 256 words of each bank in passes. ``lr_sweep`` starts a pass by toggling
+``pass_seq`` and holds ``pass_mode`` for the pass. Each bank has work while its ``done_seq`` differs
+from ``pass_seq``, and sets ``done_seq`` after its last word. ``lr_sweep`` ignores the AND of the
+banks' ``pass_done`` for four cycles after a toggle, which covers the registered AND.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 46 14 16
+
+   * - Pass
+     - Mode
+     - Action per word
+     - Idle reports
+     - Priority
+   * - age
+     - 0
+     - read, age each valid entry, write back
+     - sweep_enable
+     - urgent in the second half of an epoch
+   * - catch-up
+     - 1
+     - read, age with the catch-up rule, write back
+     - no
+     - urgent
+   * - init
+     - 2
+     - write both entries invalid (all zero)
+     - no
+     - urgent
+
+For each valid entry an age or catch-up pass does the following, in this order:
+
+1. An entry with a parity error is written invalid (all zero) and STATUS.parity_error is set.
+2. The entry saturates if a is 4,096 or more, or, in a catch-up pass, if idle_ticks is 4,096 or
+   more or a is below idle_ticks. A saturated entry is restamped as 4,096 ticks old (its time
+   becomes now - 4,096).
+3. If idle reports are on, a is past IDLE_THRESHOLD or the entry saturated, and cold is 0, the page
+   is reported with cause 1 (idle) and write bit 0. Cold becomes 1 if the report enters the cold
+   buffer, otherwise a deferral is counted.
+
+Invalid entries are written back unchanged. The sweep tests one threshold register rather than the
+region budgets, because a budget look-up per entry in each bank would need a copy of the budgets
+at each bank.
+
+Schedule
+--------
+
+At each epoch start:
+
+- With CONTROL.sweep_enable set, an age pass starts with idle reports, unless skip_count is above
+  0, in which case a catch-up pass runs first.
+- With the sweep paused and sample activity during the epoch that ended, an age pass starts
+  without idle reports.
+- With the sweep paused and no sample activity, no pass runs and skip_count is incremented,
+  saturating at 3.
+
+An epoch start that finds a pass still active starts no new pass, and the active pass stands as
+the pass of the new epoch. Toggling ``pass_seq`` during a pass would make a bank in the middle of
+its walk look finished. A write of 1 to CONTROL.force_pass starts an age pass at once, with idle
+reports if the sweep is enabled, and is ignored while a pass is active.
+
+Sample activity is any valid lane capture register, map record or column request, or any bank
+with a sample in its queue or pipeline. ``idle_ticks`` counts ticks since the last cycle with
+sample activity, is cleared in any cycle with sample activity, and saturates at 4,096 (bit 12
+set).
+
+Epoch deadline
+--------------
+
+The sweep yields to samples, but a pass becomes urgent and goes ahead of samples in the second
+half of the epoch (now[10] set). Catch-up and init passes are urgent from their start. An urgent
+pass takes all read slots and finishes the 256 words of a bank in 512 cycles, while the second
+half of an epoch lasts 1,024 x 2^shift cycles. A pass started at an epoch start therefore ends
+within its epoch, with at least 512 cycles to spare at shift 0. Under a full random load at shift 0
+a pass ends after about 585 cycles and does not become urgent.
+
+Between two visits of a word by passes in consecutive epochs at most 3,072 ticks pass (a visit at
+the start of one epoch and one at the end of the urgent phase of the next). An entry is at most
+4,096 ticks old after a visit, so its age stays below 7,168 ticks, and a forced or catch-up pass
+that runs across an epoch start leaves a gap below 3,584 ticks. The age is 13 bits and wraps at
+8,192, so no age aliases.
+
+Catch-up
+--------
+
+While the sweep is paused and no sample arrives, no pass runs and entries are not aged. A skipped
+epoch (skip_count above 0) blocks the lanes from the next edge. A lane valid, or a write that
+enables the sweep, while skip_count is above 0 starts a catch-up pass at once. At its end
+skip_count returns to 0 and the lanes are released. At shift 0 the pass takes 512 cycles.
+
+Nothing was written during the skipped epochs, so each valid entry is at least idle_ticks old.
+An age below idle_ticks can only be a wrapped one, and once idle_ticks reaches 4,096 all entries are
+past 4,096. The catch-up rule in step 2 above therefore saturates the entries that need it and
+leaves the others exact. While the sweep is paused and samples arrive, one age pass without idle
+reports runs in each epoch, and no catch-up is needed.
+
+Cold reports
+============
+
+A bank puts its reuse and idle reports into its two-entry cold buffer and passes them to
+``lr_cold_collect`` one at a time against its credit. The collector arbitrates the banks by round
+robin into ``lr_cold_queue``, a 512-entry FIFO whose even and odd slots alternate between the two
+256x34 macros. A read and a push that meet on one macro give the read priority and hold the push
+for one cycle. The queue feeds an output register that drives the cold port and is held while
+``cold_valid`` is high and ``cold_ready`` is low.
+
+When the queue is full the collector holds its input registers, the banks' credits stay out, and
+further reports are deferred in the banks. A page is reported once until it is touched within
+budget again. Its cold bit is set only in the cycle in which its report enters the bank's cold
+buffer, and it is cleared by a hit within budget or by the replacement of the entry.
+
+The record is the rebuilt page number, its region, the cause (0 reuse, 1 idle), the write bit of
+the sample (0 for an idle report) and an epoch field, which is now[12:11] as read by the bank
+operation that made the report.
+
+Freeze and drain
+================
+
+Firmware reads a consistent histogram by setting CONTROL.freeze at an epoch boundary, waiting for
+the pipeline to drain and reading the counters. Freeze blocks the lanes and leaves the sweep
+running. STATUS.drained is set when no sample is left anywhere from the lane capture registers to
+the histogram SRAM writes. Cold queue contents are not included.
+
+A freeze always drains within DRAIN_CYCLES = 2,048 core cycles (1.78 us) of the completion of the
+AHB write that sets it. The worst case has all bank queues full, the sweep urgent, and all
+updates going to distinct counters of one histogram bank:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Step
+     - Core cycles
+   * - last sample accepted (the edge after freeze is set) until it enters a bank queue
+     - 4
+   * - urgent sweep holding all bank ports for the rest of a pass (256 words)
+     - 512
+   * - 15 queued samples in each of 32 banks through one histogram bank at 0.5 a cycle
+     - 960
+   * - bank read to counter write (edges 3 to 11)
+     - 8
+   * - total
+     - 1,484
+
+The up to 198 updates already past the bank ports (four result slots and two crossbar entries per
+bank, the histogram queue and its operations in flight) drain during the 512 sweep cycles, in 396
+cycles. Without the sweep the same 678 updates take 1,368 cycles. The count of 2,048 leaves 564
+cycles for credit loops and port conflicts that the table does not count. It holds only while
+firmware writes no CONTROL.force_pass and makes no histogram access, clear or TIME_SHIFT write
+during the count.
+
+Time-shift change
+=================
+
+Stamps taken at one time shift are wrong at another (1,000 ticks at shift 0 would read as 2^19
+cycles at shift 10). A write to TIME_SHIFT sets STATUS.shift_pending and blocks the lanes, and the
+AHB write completes once shift_pending is set. When the block has drained, the new shift applies,
+an init pass clears all last-touch entries, shift_pending is cleared, and the lanes are released
+when the walk ends. The histogram is kept. Samples in flight at the write are processed and binned
+at the old shift.
+
+``now`` is not reset by a shift change, and the phase of the prescaler after the change is not
+specified, so a model allows one tick of difference in the first intervals measured after it.
+Firmware writes TIME_SHIFT again only after shift_pending reads 0.
+
+Clocks and gating
+=================
+
+core_clk (0.869 ns) and fab_clk (2.0 ns) are asynchronous. In scan shift both clock ports carry
+10 ns. core_clk enters at the centre of the south edge.
+
+Clock gates sit high in the tree, and each gated branch has its enable registered one cycle ahead
+by a flop on the parent clock, because the gate's clock pin is reached earlier than its leaf
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Gate
+     - Parent
+     - Enable (registered a cycle ahead)
+   * - field
+     - core_clk
+     - a lane accepting at this edge, anything busy in the field, sweep active, reset
+   * - pair p
+     - field
+     - a captured lane sample or map record for pair p, a bank of p busy or enabled, sweep active,
+       reset
+   * - bank b
+     - pair
+     - a map record for bank b, bank busy, pass work pending, reset
+   * - histogram
+     - core_clk
+     - a bank result or credit outstanding, crossbar or histogram busy, AHB access, clear walk,
+       reset
+   * - cold
+     - core_clk
+     - a bank report or credit outstanding, queue not empty, cold_valid, reset
+   * - configuration
+     - core_clk
+     - configuration request synchronized, CSR busy, reset
+
+A parent enable is on whenever a child enable flop is set or about to be set. All enables are
+forced on while the core reset is asserted, so that the reset reaches gated registers.
+
+The free-running branches are the lane capture, valid and ready registers (about 70 flops), the
+time base, the sweep controller, the top-level enable flops, the reset registers and the
+synchronizers. The field gate opens for edge 1 from the lane valid captured at edge 0, which is why
+the capture registers run free. A sample that arrives after a long idle period is captured at
+edge 0 with no gated clock edge needed. The cold gate stays open while ``cold_valid`` is high.
+
+Idle means no samples, the sweep paused and the time running. All gates are then closed and only
+the free-running branches and leakage remain.
+
+Resets
+======
+
+Both resets are active low and synchronous to their clock. Each is registered and fanned out
+through a short registered tree in its domain, and is also synchronized into the other domain,
+where it clears that side's half of the configuration handshake.
+
+Core reset alone
+----------------
+
+``core_rst_n`` is registered once in ``lr_clock_control`` and once more in each core unit. A core
+reset clears the pipeline, the queues, the cold queue and the core half of the handshake, and
+returns the configuration registers, counts and status bits to their reset values. Both ready
+outputs and ``cold_valid`` go low. After the release, the init walk writes all last-touch words
+invalid (256 cycles, all banks at once) and the histogram is cleared (256 cycles per histogram
+bank), and only then are the lanes released. The AHB slave answers ERROR to any access that needs
+the core while the reset or the walk lasts, including one outstanding when the reset arrives. The
+port timing is given in the limestone-rip interface document, section Resets at the ports.
+
+AHB reset alone
+---------------
+
+``ahb_hresetn`` is registered once in ``lr_ahb_slave``. An AHB reset clears the slave and both
+halves of the handshake. The core keeps its configuration, its counts and its traffic.
+
+Both resets
+-----------
+
+When both resets are asserted, each must meet its minimum length, and the outcome is the union
+of the two.
+
+Minimum lengths
+---------------
+
+A reset must last until its register tree has cleared its domain and both halves of the handshake
+are idle. The core reset tree takes five core cycles (port register, local register and the gate
+enables of the field, pair and bank levels), which is covered by the handshake path below. Cycles of
+the other clock are rounded up to whole cycles of the reset's clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Core reset step
+     - Core cycles
+   * - port register
+     - 1
+   * - fab_clk synchronizer (one fab cycle to sample, two stages, 6.0 ns)
+     - 7
+   * - fab side drops its request (one fab cycle)
+     - 3
+   * - core_clk synchronizer sees the request low (two stages and sampling)
+     - 3
+   * - core side is armed
+     - 1
+   * - needed
+     - 15
+   * - minimum length of ``core_rst_n`` low
+     - 24
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - AHB reset step
+     - Fab cycles
+   * - port register
+     - 1
+   * - core_clk synchronizer (three core cycles, 2.6 ns)
+     - 2
+   * - core side drops its acknowledge
+     - 1
+   * - fab_clk synchronizer sees the acknowledge low
+     - 3
+   * - needed
+     - 7
+   * - minimum length of ``ahb_hresetn`` low
+     - 8
+
+The minimum lengths leave 9 core cycles and 1 fab cycle of margin.
+
+Configuration crossing
+======================
+
+``lr_ahb_slave`` on fab_clk and ``lr_csr_core`` on core_clk exchange each access that needs the
+core by a four-phase level handshake. The request and its address, write bit and write data are
+held while the request is high, and the read data and error bit are held while the acknowledge is
+high. No data word crosses without a synchronized strobe that qualifies it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Signal
+     - Driven by
+     - Content
+   * - cfg_req
+     - fab side
+     - request level
+   * - cfg_addr, cfg_write, cfg_wdata
+     - fab side
+     - access, held while cfg_req is high
+   * - fab_reset
+     - fab side
+     - registered AHB reset level
+   * - cfg_ack
+     - core side
+     - acknowledge level
+   * - cfg_rdata, cfg_error
+     - core side
+     - result, held while cfg_ack is high
+   * - core_reset
+     - core side
+     - registered core reset level
+
+The fab side raises the request only when its synchronized acknowledge is low. The core sees the
+request through ``lr_sync``, performs the access, sets the result and raises the acknowledge. The
+fab side sees the acknowledge, completes the AHB transfer and drops the request, and the core then
+drops the acknowledge. The fab side may issue the next access once it sees the acknowledge low.
+
+The reset level of each handshake signal is its idle level, and a falling request never starts
+an access. After a core reset the core takes a request only after it has seen the request low
+once (armed), and the synchronized AHB reset clears the acknowledge and the armed state. While the
+fab side sees the core reset, it completes any outstanding core access with ERROR, drops the
+request, and answers ERROR to new core accesses without a request. The core side answers ERROR
+during an init walk and for unmapped addresses.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 20 13 12 38
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Count
+     - Word
+   * - last-touch bank
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - NUM_BANKS
+     - two 32-bit entries
+   * - histogram bank
+     - ``fakeram7_256x32``
+     - 8.36 x 42
+     - 8
+     - one counter
+   * - cold queue
+     - ``fakeram7_256x34``
+     - 8.93 x 42
+     - 2
+     - page 30, cause, write, epoch 2
+
+The macros have no write mask, so a write always carries the whole word. The kit's simulation models
+OR a write into the stored word, which would break the read-modify-writes, the init walk and the
+clear. The project's model of each macro, with the same module name and ports, replaces the
+word on a write and is used in all RTL and netlist simulations. Read data is valid only in the
+cycle after a read with the chip enable high (the model gives X otherwise), so it is registered at
+once. Each macro input pin needs 50 ps of hold. The macros have a typical view only and carry a
+10% derate on top of the cell derates.
+
+Floorplan
+=========
+
+The die is a 3:2 rectangle, wider than tall, sized for 62% utilization of the core by standard
+cells and macros and fixed at RTL freeze. The margin between core and die is 1.5 times wider at
+the west and east edges than at the north and south, so that the core is also 3:2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Area at 32 banks
+     - um2
+   * - 32 x fakeram_256x64 at 702.24
+     - 22,472
+   * - 8 x fakeram7_256x32 at 351.12
+     - 2,809
+   * - 2 x fakeram7_256x34 at 375.06
+     - 750
+   * - standard cells, 80,000 at about 0.14 (estimate)
+     - 11,000
+   * - core at 62%
+     - 59,700
+
+The core is about 300 um by 200 um at 32 banks (61.7% with the estimate above). It is resized from
+the trial synthesis area by the same rule, width = sqrt(1.5 x area / 0.62).
+
+The bank field takes the centre. It has 4 rows of ceil(NUM_BANKS/4) columns, or 3 rows where the
+core is too low for 4 (4 x 42 um = 168 um plus row gaps). A fakeram has its pins on its left
+edge on M4, so the columns are mirrored in pairs. The even column of a pair is flipped about its
+vertical axis, the odd column is not, and both pin edges face a shared logic channel between them
+that holds the two columns' bank pipelines and hold buffers. Bank b is in column b/4 and row b%4,
+and pair b/8 has one clock gate. At a bank count that is not a multiple of 8 the last pair is
+single or partly filled, and its gate serves what it holds. One channel holds eight banks of about
+1,700 cells, 1,900 um2, which fits in a channel about 16 um wide at 70% local density over the
+168 um field height. The field is then about 134 um of macros plus four 16 um channels, about
+200 um of the 300 um core width. At 18 banks the estimate gives a core of about 241 um by 161 um,
+which is too low for 4 rows, and the field has 3 rows of 6 columns.
+
+The west strip holds the lane pins, both ``lr_ingress`` units, the budget registers and the root
+of the distribution. The east strip holds the crossbar, the 8 histogram macros as a mirrored pair
+of columns around the histogram channel, and the 2 cold-queue macros in a third column, all with
+their pins facing the logic, together with the cold collection and the cold pins on the east edge.
+The AHB slave and the fab_clk logic sit in the south near the histogram side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Edge
+     - Pins
+   * - west
+     - ``sample0_*``, ``sample1_*``
+   * - east
+     - ``cold_*``
+   * - south
+     - ``ahb_*``, ``scan_*``, ``core_clk`` (centre), ``fab_clk``, ``core_rst_n``, ``ahb_hresetn``
+
+Signals route on M1 to M7. Power uses M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh
+that carries the block's supply pins. The M4 supply pins of each fakeram are strapped on M5. Clock
+trunks, from the root down to the last gate above the leaf buffers, route on M5 to M7. The static
+IR drop limit of 2% is 12.6 mV per rail at 0.63 V. For IR analysis the macros draw 1.2 mW per
+256x64 and 0.7 mW per 256x32 or 256x34, 45.4 mW in all at 32 banks.
+
+Timing
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Value
+   * - setup corner
+     - SS 0.63 V 100 C. Cells late 1.05 x 1.05 (OCV and end-of-life), early 0.95. Nets 1.05 and
+       0.95. Typical-only macros 1.10 x 1.05 late and 0.90 early.
+   * - hold corners
+     - FF 0.77 V 0 C with OCV alone (no aging credit), and SS as above
+   * - uncertainty
+     - setup 26 ps, hold 8 ps
+   * - max transition
+     - 80 ps on data, 50 ps on clock paths, at every corner and mode
+   * - crossings
+     - set_max_delay of at most 0.869 ns with set_false_path -hold
+   * - port budgets
+     - lanes 350 ps, cold 435 ps, AHB 900 ps in and 800 ps out, other ports 435 ps in func,
+       every port 3.0 ns in shift, all against the mean clock arrival
+   * - scan_en
+     - constant 0 in func by case analysis, since there is no capture mode
+   * - port driver, load
+     - BUFx4_ASAP7_75t_L, 4 fF
+
+Each interface budget applies to both directions of the interface. The lanes' ready outputs are
+held to 350 ps like their inputs, and ``cold_ready`` to 435 ps like the cold outputs. A lane input
+therefore has 869 - 350 - 26 = 493 ps from the pin to the capture register, which is placed at the
+west edge for that reason. Timed in func, ``scan_en`` would have to reach all scan flops and SRAM
+enables across about 310 um, about 385 ps, which does not fit a 435 ps budget, so it is timed in
+shift only.
+
+LVT is the main library (flops and clock tree). SLVT is limited to 25% of cells, and RVT serves
+leakage recovery. Placed timing at SS, with scan flops, gates, derates and uncertainty, must be
+within 5% of the period (43 ps) before routing starts.
+
+Scan
+====
+
+The block has full scan with 16 chains, 15 on core_clk balanced by length and one on fab_clk. No
+chain mixes clocks, and no chain ends on the first stage of a synchronizer. Flops are swapped to
+SDFH after the floorplan and stitched by location after global placement. SDFH has only QN, so the
+chains invert. Clock gates are transparent while ``scan_en`` is high, and the SRAM chip enables are
+held low. Shift runs at 100 MHz on both clocks.
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Measured by
+   * - setup, hold, slew, capacitance, fanout, derates, port budgets, IR 2%, top layer M7
+     - the sign-off command
+   * - 2 samples a cycle (2.3 G samples/s) on a random page mix with the sweep running
+     - workload run, line ``FIGURE samples_per_cycle``
+   * - 11 cycles from acceptance to counter write, one-cycle forwarding
+     - RTL assertions, and the latency and forwarding runs at the ports
+   * - 50 ps clock slew at every tree pin, corner and mode
+     - project script
+   * - at least 95% of clock-trunk wire length on M5 to M7
+     - project script
+   * - idle standard-cell power at most 15% of full load
+     - idle power script, at the typical and the slow corner
+   * - SLVT share, utilization, 3:2 outline, pin sides, chains
+     - floorplan check in CI
