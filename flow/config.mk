@@ -1,0 +1,51 @@
+export DESIGN_NAME     = limestone_rip
+export DESIGN_NICKNAME = limestone_rip
+export PLATFORM        = asap7
+
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SDC_FILE      = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SDC      = $(SDC_FILE)
+
+# shift paths are timed in the flow, with scan_en left free
+export FLOW_SCAN_FREE = 1
+
+# libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export MACROS       = fakeram_256x64 fakeram7_256x32 fakeram7_256x34
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export TARGET_UTILIZATION = 62
+export DIE_ASPECT         = 1.5
+export CORE_MARGIN        = 2.16
+export PRE_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+
+# macros
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.5
+export MACRO_ROWS_HALO_Y   = 1.5
+
+# power grid
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# pins
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PLACE_DENSITY      = 0.62
+export GPL_TIMING_DRIVEN  = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
