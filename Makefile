@@ -1,5 +1,5 @@
 DESIGN     = limestone_rip
-NUM_BANKS ?= 32
+NUM_BANKS ?= 18
 THREADS   ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 WORK_HOME ?= $(realpath build)/flow

@@ -1,5 +1,5 @@
 module limestone_rip #(
-  parameter NUM_BANKS = 32
+  parameter NUM_BANKS = 18
 ) (
   input  wire        core_clk,
   input  wire        fab_clk,
@@ -41,7 +41,9 @@ module limestone_rip #(
   output wire [15:0] scan_out
 );
 
-  localparam NUM_COLUMNS = (NUM_BANKS + 3) / 4;
+  // three rows of banks fit the lower core of a small bank count
+  localparam ROWS        = (NUM_BANKS <= 24) ? 3 : 4;
+  localparam NUM_COLUMNS = (NUM_BANKS + ROWS - 1) / ROWS;
   localparam NUM_PAIRS   = (NUM_COLUMNS + 1) / 2;
 
   // scan chains are stitched after placement
@@ -185,6 +187,7 @@ module limestone_rip #(
 
   lr_clock_control #(
     .NUM_BANKS  (NUM_BANKS),
+    .ROWS       (ROWS),
     .NUM_COLUMNS(NUM_COLUMNS),
     .NUM_PAIRS  (NUM_PAIRS)
   ) u_clock_control (
@@ -215,6 +218,7 @@ module limestone_rip #(
 
   lr_ingress #(
     .NUM_BANKS(NUM_BANKS),
+    .ROWS     (ROWS),
     .NUM_PAIRS(NUM_PAIRS)
   ) u_ingress0 (
     .clk            (core_clk),
@@ -243,6 +247,7 @@ module limestone_rip #(
 
   lr_ingress #(
     .NUM_BANKS(NUM_BANKS),
+    .ROWS     (ROWS),
     .NUM_PAIRS(NUM_PAIRS)
   ) u_ingress1 (
     .clk            (core_clk),
@@ -271,6 +276,7 @@ module limestone_rip #(
 
   lr_distribute #(
     .NUM_BANKS  (NUM_BANKS),
+    .ROWS       (ROWS),
     .NUM_COLUMNS(NUM_COLUMNS),
     .NUM_PAIRS  (NUM_PAIRS)
   ) u_distribute (
@@ -311,13 +317,13 @@ module limestone_rip #(
   genvar b;
   generate
     for (b = 0; b < NUM_BANKS; b = b + 1) begin : g_bank
-      localparam C = b / 4;
+      localparam C = b / ROWS;
 
       lr_bank #(
         .NUM_BANKS (NUM_BANKS),
         .BANK_INDEX(b)
       ) u_bank (
-        .pair_clk       (pair_clk[b / 8]),
+        .pair_clk       (pair_clk[b / (2 * ROWS)]),
         .rst            (rst_core),
         .scan_en        (scan_en),
         .map0_valid     (map0_valid),

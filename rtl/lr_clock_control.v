@@ -1,5 +1,6 @@
 module lr_clock_control #(
   parameter NUM_BANKS   = 32,
+  parameter ROWS        = 4,
   parameter NUM_COLUMNS = 8,
   parameter NUM_PAIRS   = 4
 ) (
@@ -43,13 +44,16 @@ module lr_clock_control #(
   genvar p;
   generate
     for (p = 0; p < NUM_PAIRS; p = p + 1) begin : g_pair
-      localparam FIRST_BANK   = 8 * p;
-      localparam LAST_BANK    = (8 * p + 7 < NUM_BANKS) ? 8 * p + 7 : NUM_BANKS - 1;
+      localparam FIRST_BANK   = 2 * ROWS * p;
+      localparam LAST_BANK    = (2 * ROWS * p + 2 * ROWS - 1 < NUM_BANKS) ? 2 * ROWS * p + 2 * ROWS - 1 : NUM_BANKS - 1;
       localparam FIRST_COLUMN = 2 * p;
       localparam LAST_COLUMN  = (2 * p + 1 < NUM_COLUMNS) ? 2 * p + 1 : NUM_COLUMNS - 1;
 
-      wire map_hit = (map_valid[0] & (map0_bank[5:3] == p))
-                   | (map_valid[1] & (map1_bank[5:3] == p));
+      localparam [5:0] PAIR_BANKS = 2 * ROWS;
+      localparam [5:0] PAIR       = p;
+
+      wire map_hit = (map_valid[0] & (map0_bank / PAIR_BANKS == PAIR))
+                   | (map_valid[1] & (map1_bank / PAIR_BANKS == PAIR));
 
       wire pair_needed = capture_pairs0[p]
                        | capture_pairs1[p]

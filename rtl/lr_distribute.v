@@ -1,5 +1,6 @@
 module lr_distribute #(
   parameter NUM_BANKS   = 32,
+  parameter ROWS        = 4,
   parameter NUM_COLUMNS = 8,
   parameter NUM_PAIRS   = 4
 ) (
@@ -58,8 +59,11 @@ module lr_distribute #(
     for (c = 0; c < NUM_COLUMNS; c = c + 1) begin : g_column
       localparam PAIR = c / 2;
 
-      wire hit0 = map0_valid & (map0_bank[5:2] == c);
-      wire hit1 = map1_valid & (map1_bank[5:2] == c);
+      localparam [5:0] COLUMN_BANKS = ROWS;
+      localparam [5:0] COLUMN       = c;
+
+      wire hit0 = map0_valid & (map0_bank / COLUMN_BANKS == COLUMN);
+      wire hit1 = map1_valid & (map1_bank / COLUMN_BANKS == COLUMN);
 
       reg        valid0_q;
       reg [5:0]  bank0_q;

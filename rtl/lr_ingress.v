@@ -1,5 +1,6 @@
 module lr_ingress #(
   parameter NUM_BANKS = 32,
+  parameter ROWS      = 4,
   parameter NUM_PAIRS = 4
 ) (
   input  wire                 clk,
@@ -91,7 +92,10 @@ module lr_ingress #(
   genvar p;
   generate
     for (p = 0; p < NUM_PAIRS; p = p + 1) begin : g_pair
-      assign capture_pairs[p] = capture_valid_q & tracked & (bank[5:3] == p);
+      localparam [5:0] PAIR_BANKS = 2 * ROWS;
+      localparam [5:0] PAIR       = p;
+
+      assign capture_pairs[p] = capture_valid_q & tracked & (bank[5:0] / PAIR_BANKS == PAIR);
     end
   endgenerate
 
