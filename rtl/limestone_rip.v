@@ -50,6 +50,7 @@ module limestone_rip #(
   assign scan_out = 16'd0;
 
   // clocks and resets
+  wire                   reset_now = ~core_rst_n;
   wire                   rst_core;
   wire                   field_clk;
   wire [NUM_PAIRS-1:0]   pair_clk;
@@ -224,6 +225,7 @@ module limestone_rip #(
     .clk            (core_clk),
     .field_clk      (field_clk),
     .rst            (rst_core),
+    .reset_now      (reset_now),
     .sample_valid   (sample0_valid),
     .sample_page    (sample0_page),
     .sample_write   (sample0_write),
@@ -253,6 +255,7 @@ module limestone_rip #(
     .clk            (core_clk),
     .field_clk      (field_clk),
     .rst            (rst_core),
+    .reset_now      (reset_now),
     .sample_valid   (sample1_valid),
     .sample_page    (sample1_page),
     .sample_write   (sample1_write),
@@ -469,6 +472,7 @@ module limestone_rip #(
   lr_cold_queue u_cold_queue (
     .clk        (cold_clk),
     .rst        (rst_core),
+    .reset_now  (reset_now),
     .scan_en    (scan_en),
     .push_valid (push_valid),
     .push_data  (push_data),

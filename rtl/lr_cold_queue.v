@@ -1,6 +1,7 @@
 module lr_cold_queue (
   input  wire        clk,
   input  wire        rst,
+  input  wire        reset_now,
   input  wire        scan_en,
 
   input  wire        push_valid,
@@ -81,7 +82,8 @@ module lr_cold_queue (
   wire [2:0]  fill_hold = {3{read_pending}} & ~slot_valid & {slot_valid[1:0], 1'b1};
 
   always @(posedge clk) begin
-    if (rst_local) begin
+    // the raw reset empties the output at the first edge that samples it, ahead of the reset tree
+    if (rst_local | reset_now) begin
       write_pointer <= 10'd0;
       read_pointer  <= 10'd0;
       read_pending  <= 1'b0;

@@ -6,6 +6,7 @@ module lr_ingress #(
   input  wire                 clk,
   input  wire                 field_clk,
   input  wire                 rst,
+  input  wire                 reset_now,
 
   input  wire                 sample_valid,
   input  wire [29:0]          sample_page,
@@ -50,7 +51,8 @@ module lr_ingress #(
   wire accepted = sample_valid & ready_q;
 
   always @(posedge clk) begin
-    if (rst_q) begin
+    // the raw reset drops ready at the first edge that samples it, ahead of the reset tree
+    if (rst_q | reset_now) begin
       ready_q         <= 1'b0;
       capture_valid_q <= 1'b0;
     end else begin
