@@ -90,8 +90,8 @@ holds the result.
        tile, and 4 rows leave no core height at 18 banks. Placed cells also exceed synthesized
        ones by the hold buffers on about 2,800 SRAM pins, repeaters and clock buffers.
      - serious
-     - The field has 3 or 4 rows (by core height) of ceil(N/rows) columns, with the last pair
-       single or partly filled. The placed cell count includes those buffers.
+     - The field has 3 rows up to 24 banks and 4 above, of ceil(N/rows) columns, with the last
+       pair single or partly filled. The placed cell count includes those buffers.
      - trial synthesis and placement record, floorplan check in CI
    * - R10
      - A change of time shift binned old stamps at the new scale (1,000 ticks at shift 0 read as
@@ -149,6 +149,60 @@ holds the result.
      - Firmware had no valid count to wait after an epoch freeze under load, because the drain
        time was not bounded.
      - serious
-     - The drain is bounded at 1,484 core cycles from full queues with the sweep urgent, and
-       firmware waits 2,048. STATUS.drained is exact.
+     - The drain is bounded from full queues with the sweep urgent, at 1,064 core cycles at 18
+       banks and 1,604 at 36, and firmware waits 2,048. STATUS.drained is exact.
      - ahb
+
+Changes after the RTL
+=====================
+
+The decisions below were taken after the RTL was written. They change the plan after its review
+and are to be reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 37 18
+
+   * - Id
+     - Case
+     - Change
+     - Covered by
+   * - C1
+     - Trial synthesis gave 171,721 cells at 32 banks and 72,430 at 18 with clock gates inferred
+       from register enables, against a target of about 80,000 placed cells.
+     - NUM_BANKS is 18, in 3 rows of 6 columns and 3 pairs, with 28 macros. Synthesis infers
+       clock gates, whose test enables go to ``scan_en``.
+     - trial synthesis and placement record, floorplan check in CI, scan shift simulation
+   * - C2
+     - At 18 banks pages whose bank would be 18 to 31 have no bank (44% of a uniform mix).
+     - They are accepted, counted in UNTRACKED_COUNT and dropped. The load on each tracked bank
+       is that at 32 banks.
+     - workload
+   * - C3
+     - The reset tree reaches the lanes two edges late, so samples accepted at R0+1 and R0+2 went
+       into logic that was entering reset.
+     - The port reset clears both ready registers and the cold queue at R0. A sample accepted at
+       R0 is discarded.
+     - resets
+   * - C4
+     - A sample accepted right after an epoch start that counted a skip cleared ``idle_ticks``
+       before the catch-up pass read it, so the pass left old entries unsaturated.
+     - Ready is low for one cycle at an epoch start that may count a skip, and a lane valid in the
+       deciding cycle counts as activity of the ending epoch.
+     - aging
+   * - C5
+     - An epoch start during a catch-up pass started no age pass, so a word visited before the
+       boundary could wait three epochs.
+     - An epoch start during a running pass does not restart it. An age pass that was due follows
+       the running pass.
+     - aging
+   * - C6
+     - Lane 1 of a pair that reaches one bank in one cycle is served at least a cycle after lane
+       0, so the age of a same-page pair depended on the phase of the tick.
+     - Lane 1 takes lane 0's time, so the same page on both lanes gives age 0 and bin 0 at every
+       shift.
+     - latency, forwarding
+   * - C7
+     - An invalid entry with bad parity was written back unchanged by the sweep and never flagged.
+     - The sweep writes every entry with bad parity as all zero and sets STATUS.parity_error.
+     - none at the ports, which cannot corrupt an entry

@@ -113,7 +113,7 @@ registers.
      - 2
      - core_clk
      - east
-     - now[12:11] when the record was made
+     - now[12:11] as read by the bank operation that made the record
    * - ``ahb_hsel``
      - in
      - 1
@@ -197,16 +197,17 @@ registers.
      - 16
      -
      - south
-     - chain inputs, 15 on core_clk and bit 15 on fab_clk
+     - chain inputs, bits 0 to 14 on core_clk and bit 15 on fab_clk
    * - ``scan_out``
      - out
      - 16
      -
      - south
-     - chain outputs, inverted with respect to the chain inputs
+     - chain outputs, inverted after a chain of an odd number of flops
 
 The port budgets and the shift-mode clocks are given in the specification, sections Timing and
-Scan.
+Scan. The scan ports are connected to the chains when the chains are stitched. In RTL simulation
+``scan_in`` has no effect and ``scan_out`` is 0.
 
 Sample lanes
 ============
@@ -221,12 +222,15 @@ Ready is low while the lanes are blocked or stopped (specification, Flow control
 With both lanes valid in each cycle on a random page mix and the sweep running, stop is raised so
 rarely that the lanes take 2.0 samples a cycle over any test window. A pass forced by
 CONTROL.force_pass in the second half of an epoch is urgent from its start, and ready can then be
-low for up to 512 cycles.
+low for up to 512 cycles. While the sweep is paused and no sample has arrived since the previous
+epoch start, ready is low for one cycle at the next epoch start, or from then on if a skip is
+counted (specification, Schedule).
 
 An accepted sample is counted in SAMPLE_COUNT and, when its bank is not tracked, in
-UNTRACKED_COUNT. A tracked sample then changes the histogram and the cold output as given in the
-specification, section Sample processing. An uncontended hit is written to its counter 11 core
-cycles after acceptance.
+UNTRACKED_COUNT. An untracked sample has no other effect. At 18 banks a page is untracked when bits
+13:9 of its slot are 18 or more (specification, Page map), which is 44% of a uniform page mix. A
+tracked sample changes the histogram and the cold output as given in the specification, section
+Sample processing. An uncontended hit is written to its counter 11 core cycles after acceptance.
 
 Cold output
 ===========
@@ -249,8 +253,9 @@ and ``ahb_hready`` are high. NONSEQ and SEQ transfers are handled alike, so a bu
 of single accesses. IDLE and BUSY transfers get a zero-wait OKAY and have no effect.
 
 Only 32-bit transfers (``ahb_hsize`` = 2) to word-aligned addresses are accepted. A transfer of
-another size, to an unaligned or unmapped address, a write to a read-only register or a read of a
-write-only register gets the two-cycle ERROR response and has no effect.
+another size, to an unaligned or unmapped address, or a write to ID or another read-only register
+gets the two-cycle ERROR response and has no effect. A read of a write-only register (STATUS_CLEAR
+or HIST_CLEAR) returns 0 with OKAY and has no effect.
 
 ID is answered by the slave with no wait states. Any other access needs the core and takes the
 round trip of the configuration handshake as wait states. The number of wait states depends on the
@@ -467,11 +472,12 @@ which it is sampled high again. ``core_rst_n`` must be low for at least 24 core 
    * - Event
      - Behaviour at the ports
    * - core reset, lanes
-     - No sample is accepted at edge R0+3 or later. Samples accepted at edges R0 to R0+2 leave
-       no trace after the reset. Ready stays low until the init walk and the histogram clear
-       have ended, no later than 600 core cycles after R1.
+     - Both ready outputs are low at edge R0+1 and later, so no sample is accepted after R0. A
+       sample accepted at R0 is discarded and leaves no trace after the reset. Ready stays low
+       until the init walk and the histogram clear have ended, no later than 600 core cycles
+       after R1.
    * - core reset, cold output
-     - ``cold_valid`` is low at edge R0+3 and later. A record taken before then is a valid
+     - ``cold_valid`` is low at edge R0+1 and later. A record taken at R0 or before is a valid
        record. The cold queue is empty after the reset.
    * - core reset, AHB
      - ID is answered normally throughout. An access outstanding at R0 completes with ERROR, or
@@ -506,7 +512,8 @@ one cycle.
      - Outcome
    * - both lanes to one bank in one cycle
      - Both samples are queued and lane 0 is served first. Lane 1 waits at least one cycle, so its
-       latency exceeds 11 cycles. Nothing is lost.
+       latency exceeds 11 cycles, but its age is taken at the time of lane 0's operation.
+       Nothing is lost.
    * - both lanes to one word in one cycle, different entries
      - Served as two read-modify-writes of the word in lane order. The second takes the word
        written by the first, so both entries are updated.
@@ -517,9 +524,9 @@ one cycle.
      - Lane 0's sample is processed as usual. Lane 1's sample then hits with age 0 and counts in
        bin 0 of the region, and clears the cold bit, since age 0 is within any budget. A reuse
        record made by lane 0 is still delivered.
-   * - one page on consecutive cycles
-     - The second sample reads the entry written by the first (word forwarding or a one-cycle
-       stall), and its age is the number of ticks between the two.
+   * - one page on consecutive cycles of one lane
+     - The second sample is stalled a cycle and reads the entry written by the first. Each takes
+       the time of its own operation, so at shift 0 the second has age 2 and counts in bin 1.
    * - a sample and the sweep on one word
      - The bank serves them one after the other, and the order is free. Each sees the word
        written by the other. The histogram counts are the same in either order. The cold records
@@ -567,3 +574,10 @@ one cycle.
    * - lane valid while epochs were skipped
      - Ready is already low. The catch-up pass starts, and ready rises when it has ended (512
        cycles at shift 0).
+   * - lane valid at an epoch start that may count a skip
+     - Let E be the edge at which now[10:0] becomes 0. A sample accepted at E+1 counts as activity
+       of the ending epoch, so no skip is counted and an age pass without idle reports runs.
+       Ready is low at E+2 only.
+   * - epoch start during a running pass
+     - The running pass is not restarted. An age pass that the epoch start called for follows it.
+       With the sweep paused and no sample activity a skip is counted as usual.

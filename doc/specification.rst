@@ -11,10 +11,10 @@ idle past a threshold, or come back after an interval past their region's budget
 a cold-page output.
 
 The block is hardened flat in ASAP7 as one level, at 1.15 GHz (core_clk, 0.869 ns) at SS 0.63 V
-100 C, with the extended-life grade applied by the project's constraints. It holds about 80,000
-placed cells and NUM_BANKS + 10 SRAM macros, 42 at the planned 32 banks. Data flows from west to
-east. Samples enter on the west edge, are looked up in the bank field in the centre, and leave as
-histogram updates and cold records in the east strip.
+100 C, with the extended-life grade applied by the project's constraints. It is built with 18
+last-touch banks, which gives about 80,000 placed cells and 28 SRAM macros (NUM_BANKS + 10). Data
+flows from west to east. Samples enter on the west edge, are looked up in the bank field in the
+centre, and leave as histogram updates and cold records in the east strip.
 
 The ports and registers are specified in the limestone-rip interface document.
 
@@ -29,20 +29,20 @@ Parameters
      - Value
      - Meaning
    * - NUM_BANKS
-     - 32 (18 to 36)
+     - 18 (18 to 36)
      - last-touch banks, the only sizing parameter of the top level
    * - BANK_BITS
      - 6
      - width of a bank index (covers 36)
    * - ROWS
-     - 4
-     - banks per column (bank b is in column b/4, row b%4)
+     - 3 up to 24 banks, else 4
+     - banks per column (bank b is in column b/ROWS, row b%ROWS)
    * - NUM_COLUMNS
-     - (NUM_BANKS+3)/4
-     - 8 at 32 banks
+     - (NUM_BANKS+ROWS-1)/ROWS
+     - 6 at 18 banks
    * - NUM_PAIRS
      - (NUM_COLUMNS+1)/2
-     - column pairs, bank b is in pair b/8 (4 at 32 banks)
+     - column pairs, bank b is in pair b/(2*ROWS) (3 at 18 banks)
    * - QUEUE_DEPTH
      - 16
      - bank request queue entries
@@ -74,10 +74,40 @@ Parameters
      - 2,048
      - core cycles within which a freeze always drains (see Freeze and drain)
 
-The sizes from QUEUE_DEPTH to COLD_CREDITS are derived in Flow control and queue sizes. The
-first synthesis counts cells, and NUM_BANKS is then set to come nearest 80,000 placed cells. Placed
-cells are the synthesized cells plus the hold buffers on about 2,800 SRAM input pins (one or two
-each), the repeaters on the long nets and the clock buffers.
+The sizes from QUEUE_DEPTH to COLD_CREDITS are derived in Flow control and queue sizes.
+
+Sizing
+======
+
+NUM_BANKS is set from trial synthesis to come nearest 80,000 placed cells within the accepted
+range of 18 to 36. Placed cells are the synthesized cells plus one or two hold buffers on each SRAM
+input pin, the repeaters on the long nets and the clock buffers. Trial synthesis gave these counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Netlist
+     - Cells
+   * - 32 banks, clock gates of the RTL only
+     - 171,721
+   * - 18 banks, clock gates of the RTL only
+     - 102,832
+   * - 18 banks, with clock gates inferred from register enables
+     - 72,430
+
+A bank costs about 4,900 cells without inferred gates ((171,721 - 102,832) / 14). Inferred gates
+replace the enable multiplexers in front of registers, which removes 30% of the cells at 18
+banks. The 18-bank netlist holds 24,648 registers. At 32 banks the same saving would still leave
+about 120,000 cells (estimate), beyond the 110,000 synthesized cells that one sign-off run can
+hold.
+
+At 18 banks the SRAMs have 1,756 input pins (74 on each 256x64, 42 on each 256x32 and 44 on each
+256x34), so hold buffering adds 1,800 to 3,500 cells, and repeaters and clock buffers are expected
+to bring the placed count near 80,000. NUM_BANKS is therefore 18. The placed count of each build is
+given in its placement record. Below 32 banks part of the page space is untracked (Page map), while
+each tracked bank keeps the load that it has at 32 banks, so the queue sizes and the throughput are
+unchanged.
 
 Units
 =====
@@ -88,57 +118,45 @@ ICG whose test enable is ``scan_en``, and the synchronizer has two flops.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 45 15
+   :widths: 24 22 54
 
    * - Unit
      - Clock
      - Function
-     - Cells (estimate)
    * - ``lr_ingress`` (x2)
      - core, capture free running
      - lane capture, page map, budget look-up, ready
-     - 2,500
    * - ``lr_distribute``
      - core, pair clocks
      - one registered hop from the map register to the bank columns, stop
-     - 2,500
    * - ``lr_bank`` (x NUM_BANKS)
      - core, bank clock
      - request queue, read-modify-write of its 256x64 SRAM with word forwarding, age, bin,
        budget test, sweep walk, result and cold buffers
-     - 1,700 each, 54,000
    * - ``lr_sweep``
      - core, free running
      - pass schedule, skipped epochs, catch-up, init walk control, idle time
-     - 400
    * - ``lr_hist_xbar``
      - core, histogram clock
      - NUM_BANKS to 8 crossbar that merges same-counter updates of one cycle
-     - 6,000
    * - ``lr_hist_bank`` (x8)
      - core, histogram clock
      - counter read-modify-write on a 256x32 SRAM with same-counter forwarding, readout, clear
-     - 600 each, 4,800
    * - ``lr_cold_collect``, ``lr_cold_queue``
      - core, cold clock
      - arbitration of bank reports into a 512-entry FIFO on two 256x34 SRAMs, output register
-     - 3,000
    * - ``lr_timebase``
      - core, free running
      - prescaler by the time shift, 13-bit coarse time
-     - 300
    * - ``lr_csr_core``
      - core, configuration clock
      - budgets (64 x 12 bits), threshold, shift, control, status, counters, histogram access
-     - 2,500
    * - ``lr_ahb_slave``
      - fab
      - AHB-Lite decode, wait states, request handshake to the core
-     - 1,000
    * - ``lr_clock_control``
      - core, free running
      - reset register, activity tracking, gate enables
-     - 300
 
 Page map
 ========
@@ -161,9 +179,11 @@ different banks and the load covers all M banks. At 36 banks the busiest bank ta
 mean load.
 
 A sample is tracked when its bank is below NUM_BANKS, which always holds from 32 banks up. Below
-32 banks the pages with s[13:9] of NUM_BANKS or more are untracked. They are accepted and counted
-in UNTRACKED_COUNT, and dropped at the map register without reaching a bank. Their share of a
-uniform page mix is 1 - NUM_BANKS/32 (43.75% at 18 banks).
+32 banks the pages with s[13:9] of NUM_BANKS or more are untracked (18 to 31 at 18 banks). They are
+accepted and counted in UNTRACKED_COUNT, and dropped at the map register without reaching a bank,
+so they make no histogram update and no cold report. Their share of a uniform page mix is
+1 - NUM_BANKS/32 (43.75% at 18 banks). Each tracked bank still receives 1/32 of a uniform mix, the
+same load as at 32 banks.
 
 The map is invertible at any bank count, so a bank rebuilds the page number of a cold report
 from the stored tag, the bank index, the word and the entry::
@@ -173,8 +193,8 @@ from the stored tag, the bank index, the word and the entry::
     page[13:0]  = s[13:0] ^ fold(tag)
     page[29:14] = tag
 
-For example, page 0x12345678 has tag 0x48D1 (region 18), fold 0x1999 and slot 0x0FE1. At 32 banks
-it is held in bank 7, word 240, entry 1.
+For example, page 0x12345678 has tag 0x48D1 (region 18), fold 0x1999 and slot 0x0FE1. At 18 and at
+32 banks it is held in bank 7, word 240, entry 1.
 
 Entry and time formats
 ======================
@@ -218,7 +238,14 @@ is 2,048 ticks, and an epoch starts at the tick at which now[10:0] becomes 0.
 The age of an entry is a = (now - {epoch, stamp}) mod 8,192. A bank operation, sample or sweep,
 reads ``now`` in the cycle in which it computes its age register, which is the cycle after its raw
 read data is registered. For an uncontended sample accepted at edge 0 this is the value of ``now``
-after edge 4.
+after edge 4. Samples that meet in a bank take their time as follows:
+
+- When both lanes bring a sample to one bank in one cycle, lane 0 is served first and lane 1 takes
+  the time of lane 0's operation. The same page on both lanes in one cycle therefore has age 0 and
+  counts in bin 0 at every shift.
+- Back-to-back samples of one page on one lane each take the time of their own operation. At shift
+  0 the second is stalled one cycle by the same-word rule (Pipeline) and has age 2, which counts in
+  bin 1.
 
 Sample processing
 =================
@@ -238,8 +265,7 @@ One sample is one read-modify-write of one word of its bank. The bin of an age a
    * - 4,096 or more (saturated)
      - 31, and past any budget
 
-The highest exact bin is shift + 11, for ages from 2,048 to 4,095 ticks. A page sampled twice
-within one tick, or by both lanes in one cycle, has age 0 and counts in bin 0. The counter index is
+The highest exact bin is shift + 11, for ages from 2,048 to 4,095 ticks. The counter index is
 {region[5:0], bin[4:0]}.
 
 Each region has a 12-bit budget (reset value 4,095). The outcome of a sample depends on the entry
@@ -347,13 +373,14 @@ sample is accepted at an edge where valid and ready are both high. After accepta
 bank queue without a stall and is not dropped, except for an untracked sample, which is counted and
 dropped at the map register. The lanes are blocked during the core reset, an init walk (after a
 reset also the histogram clear), a catch-up pass, a skipped epoch (skip_count above 0),
-CONTROL.freeze and a pending time shift.
+CONTROL.freeze and a pending time shift, and for one cycle at an epoch start that may count a skip
+(Schedule).
 
 Stop loop and bank queue
 ------------------------
 
-A bank serves 0.5 operations a cycle. At 32 banks a random page mix brings 2/32 = 0.0625 samples
-a cycle to each bank, and the sweep at shift 0 needs 256 operations per 2,048 cycles (0.125 a
+A bank serves 0.5 operations a cycle. A random page mix brings 2/32 = 0.0625 samples a cycle to each
+bank at any bank count, and the sweep at shift 0 needs 256 operations per 2,048 cycles (0.125 a
 cycle), so the bank port is loaded to 37.5% with the sweep running. Samples go ahead of a
 non-urgent sweep, which can delay a sample by at most three cycles (the write slots of three sweep
 reads already issued).
@@ -382,9 +409,9 @@ slot the samples leave, the queue holds k or more entries with these probabiliti
      - 1.5e-12
      - 6.3e-11
 
-At STOP_LEVEL 6 the 32 banks stop the lanes at most once in 6.6 million cycles with the sweep
-running all the time, and once in about 22 million cycles over a real epoch at shift 0, where a
-pass runs for about 585 of 2,048 cycles. A level of 4 would stop the lanes every 2,800 cycles.
+At STOP_LEVEL 6 the 18 banks stop the lanes at most once in 11.8 million cycles with the sweep
+running all the time, and once in about 40 million cycles over a real epoch at shift 0, where a
+pass runs for about 585 of 2,048 cycles. A level of 4 would stop the lanes every 5,000 cycles.
 
 The queue depth follows from the latency of the stop loop. A bank registers queue_high at edge t
 when its next occupancy is 6 or more, and it then holds at most 7 entries, because it was below 6
@@ -408,8 +435,8 @@ outstanding, so that no credit pulse is missed.
 An update sent to a histogram bank at edge e is popped at its read at e+1, and the credit can be
 spent again at e+2. HIST_CREDITS of 4 covers this two-cycle loop at one update a cycle, plus the
 two cycles that a new counter can wait for a read slot. A histogram bank serves 0.5 updates of
-distinct counters a cycle against an average of 0.25 at two hits a cycle, and any number of
-updates to one counter at one a cycle.
+distinct counters a cycle against an average of 0.25 when both lanes bring a tracked hit every
+cycle (0.14 on a uniform mix at 18 banks), and any number of updates to one counter at one a cycle.
 
 When the histogram falls behind, credits stay out, the crossbar buffers and result slots fill, the
 banks stop issuing sample reads, their queues grow and stop holds the lanes. No update is dropped
@@ -418,8 +445,9 @@ at any point of this chain.
 Cold credits
 ------------
 
-A sweep visit can report both entries of a word in one operation, so COLD_BUFFER is 2. The collector pushes at most one record a cycle for all the banks, so one credit per
-bank (COLD_CREDITS) is enough. The cold path does not hold a sample or the sweep. A report that
+A sweep visit can report both entries of a word in one operation, so COLD_BUFFER is 2. The
+collector pushes at most one record a cycle for all the banks, so one credit per bank
+(COLD_CREDITS) is enough. The cold path does not hold a sample or the sweep. A report that
 finds the bank's cold buffer full is deferred as described in Sample processing.
 
 Histogram
@@ -477,41 +505,52 @@ banks' ``pass_done`` for four cycles after a toggle, which covers the registered
      - no
      - urgent
 
-For each valid entry an age or catch-up pass does the following, in this order:
+For each entry an age or catch-up pass does the following, in this order:
 
-1. An entry with a parity error is written invalid (all zero) and STATUS.parity_error is set.
-2. The entry saturates if a is 4,096 or more, or, in a catch-up pass, if idle_ticks is 4,096 or
-   more or a is below idle_ticks. A saturated entry is restamped as 4,096 ticks old (its time
+1. An entry with a parity error, valid or not, is written as all zero and STATUS.parity_error is
+   set.
+2. A valid entry saturates if a is 4,096 or more, or, in a catch-up pass, if idle_ticks is 4,096
+   or more or a is below idle_ticks. A saturated entry is restamped as 4,096 ticks old (its time
    becomes now - 4,096).
-3. If idle reports are on, a is past IDLE_THRESHOLD or the entry saturated, and cold is 0, the page
-   is reported with cause 1 (idle) and write bit 0. Cold becomes 1 if the report enters the cold
-   buffer, otherwise a deferral is counted.
+3. If idle reports are on, a valid entry whose age is past IDLE_THRESHOLD or which saturated, and
+   whose cold bit is 0, is reported with cause 1 (idle) and write bit 0. Cold becomes 1 if the
+   report enters the cold buffer, otherwise a deferral is counted.
 
-Invalid entries are written back unchanged. The sweep tests one threshold register rather than the
-region budgets, because a budget look-up per entry in each bank would need a copy of the budgets
-at each bank.
+Other invalid entries are written back unchanged. Idle reports are on only in an age pass started
+with the sweep enabled, so a catch-up pass never reports. The sweep tests one threshold register
+rather than the region budgets, because a budget look-up per entry in each bank would need a copy
+of the budgets at each bank.
 
 Schedule
 --------
 
-At each epoch start:
+At each epoch start outside an init walk:
 
 - With CONTROL.sweep_enable set, an age pass starts with idle reports, unless skip_count is above
   0, in which case a catch-up pass runs first.
 - With the sweep paused and sample activity during the epoch that ended, an age pass starts
   without idle reports.
-- With the sweep paused and no sample activity, no pass runs and skip_count is incremented,
-  saturating at 3.
+- With the sweep paused, no sample activity and no catch-up pass running, no pass runs and
+  skip_count is incremented, saturating at 3.
 
-An epoch start that finds a pass still active starts no new pass, and the active pass stands as
-the pass of the new epoch. Toggling ``pass_seq`` during a pass would make a bank in the middle of
-its walk look finished. A write of 1 to CONTROL.force_pass starts an age pass at once, with idle
-reports if the sweep is enabled, and is ignored while a pass is active.
+An epoch start that finds a pass running never toggles ``pass_seq``, because that would make a
+bank in the middle of its walk look finished. An age pass that the epoch start calls for is held
+and starts when the running pass ends. With the sweep paused and no sample activity, such an epoch
+start still counts a skip, so a later sample or resume runs a catch-up pass, which is exact. A write of 1
+to CONTROL.force_pass starts an age pass at once, with idle reports if the sweep is enabled, and is
+ignored while a pass is active.
 
 Sample activity is any valid lane capture register, map record or column request, or any bank
 with a sample in its queue or pipeline. ``idle_ticks`` counts ticks since the last cycle with
 sample activity, is cleared in any cycle with sample activity, and saturates at 4,096 (bit 12
 set).
+
+Let E be the edge at which now[10:0] becomes 0. The pass is chosen in the cycle after E, and a lane
+valid input in that cycle also counts as sample activity of the ending epoch. At an epoch start
+that may count a skip (sweep paused, no sample activity so far and no catch-up pass running) both
+ready registers are loaded low at E+1, so no sample is accepted at E+2. Without this hold a sample
+accepted at E+2 could clear ``idle_ticks`` before the catch-up pass reads it. When a skip is
+counted, ready then stays low for the skipped epoch. Otherwise ready returns at E+3.
 
 Epoch deadline
 --------------
@@ -584,17 +623,18 @@ updates going to distinct counters of one histogram bank:
      - 4
    * - urgent sweep holding all bank ports for the rest of a pass (256 words)
      - 512
-   * - 15 queued samples in each of 32 banks through one histogram bank at 0.5 a cycle
-     - 960
+   * - 15 queued samples in each of 18 banks through one histogram bank at 0.5 a cycle
+     - 540
    * - bank read to counter write (edges 3 to 11)
      - 8
    * - total
-     - 1,484
+     - 1,064
 
-The up to 198 updates already past the bank ports (four result slots and two crossbar entries per
-bank, the histogram queue and its operations in flight) drain during the 512 sweep cycles, in 396
-cycles. Without the sweep the same 678 updates take 1,368 cycles. The count of 2,048 leaves 564
-cycles for credit loops and port conflicts that the table does not count. It holds only while
+The up to 114 updates already past the bank ports (four result slots and two crossbar entries per
+bank, the histogram queue and its operations in flight) drain during the 512 sweep cycles, in 228
+cycles. Without the sweep the same 384 updates take 780 cycles. The count of 2,048 leaves 984
+cycles for credit loops and port conflicts that the table does not count. At 36 banks the same
+steps give 1,604 cycles, so the count covers the whole range of NUM_BANKS. The bound assumes that
 firmware writes no CONTROL.force_pass and makes no histogram access, clear or TIME_SHIFT write
 during the count.
 
@@ -651,7 +691,12 @@ registers.
      - configuration request synchronized, CSR busy, reset
 
 A parent enable is on whenever a child enable flop is set or about to be set. All enables are
-forced on while the core reset is asserted, so that the reset reaches gated registers.
+forced on while the core reset is asserted, so that the reset reaches gated registers. At 18 banks
+there are 3 pair gates and 18 bank gates.
+
+Synthesis also infers clock gates (ICGx2 cells) from register enables, on gated and free-running
+branches alike. Each one gates the registers that share an enable, and the flow ties its test
+enable to ``scan_en``. The inferred gates change no behaviour at the ports.
 
 The free-running branches are the lane capture, valid and ready registers (about 70 flops), the
 time base, the sweep controller, the top-level enable flops, the reset registers and the
@@ -674,12 +719,15 @@ Core reset alone
 
 ``core_rst_n`` is registered once in ``lr_clock_control`` and once more in each core unit. A core
 reset clears the pipeline, the queues, the cold queue and the core half of the handshake, and
-returns the configuration registers, counts and status bits to their reset values. Both ready
-outputs and ``cold_valid`` go low. After the release, the init walk writes all last-touch words
-invalid (256 cycles, all banks at once) and the histogram is cleared (256 cycles per histogram
-bank), and only then are the lanes released. The AHB slave answers ERROR to any access that needs
-the core while the reset or the walk lasts, including one outstanding when the reset arrives. The
-port timing is given in the limestone-rip interface document, section Resets at the ports.
+returns the configuration registers, counts and status bits to their reset values. The reset tree
+reaches the lanes two edges late, so the port reset also clears both ready registers, the lane
+capture valid bits and the cold queue at the first edge at which ``core_rst_n`` is sampled low. A
+sample accepted at that edge is discarded. After the release, the init walk writes all last-touch
+words invalid (256 cycles, all banks at once) and the histogram is cleared (256 cycles per
+histogram bank), and only then are the lanes released. The AHB slave answers ERROR to any access
+that needs the core while the reset or the walk lasts, including one outstanding when the reset
+arrives. The port timing is given in the limestone-rip interface document, section Resets at the
+ports.
 
 AHB reset alone
 ---------------
@@ -828,47 +876,62 @@ once. Each macro input pin needs 50 ps of hold. The macros have a typical view o
 Floorplan
 =========
 
-The die is a 3:2 rectangle, wider than tall, sized for 62% utilization of the core by standard
-cells and macros and fixed at RTL freeze. The margin between core and die is 1.5 times wider at
-the west and east edges than at the north and south, so that the core is also 3:2.
+The die is a 3:2 rectangle, wider than tall, with a margin of 2.16 um between core and die on every
+side. It is sized for 62% utilization of the core by standard cells and macros, from the
+synthesized netlist, and fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Area at 32 banks
+   * - Area at 18 banks
      - um2
-   * - 32 x fakeram_256x64 at 702.24
-     - 22,472
+   * - 18 x fakeram_256x64 at 702.24
+     - 12,640
    * - 8 x fakeram7_256x32 at 351.12
      - 2,809
    * - 2 x fakeram7_256x34 at 375.06
      - 750
-   * - standard cells, 80,000 at about 0.14 (estimate)
-     - 11,000
-   * - core at 62%
-     - 59,700
+   * - macros
+     - 16,199
+   * - standard cells
+     - synthesized area, each flop counted at the area of its SDFH replacement
+   * - well taps and end caps
+     - a tap every 25 um of a row, end caps at both ends of each row piece between macro columns
 
-The core is about 300 um by 200 um at 32 banks (61.7% with the estimate above). It is resized from
-the trial synthesis area by the same rule, width = sqrt(1.5 x area / 0.62).
+The core area is the sum divided by 0.62. The die height H then solves
+(1.5 H - 4.32)(H - 4.32) = core area, the core is rounded to whole rows (0.27 um) and sites
+(0.054 um), and the die width is kept at 1.5 times the die height. The floorplan record of each
+build gives the resulting die.
 
-The bank field takes the centre. It has 4 rows of ceil(NUM_BANKS/4) columns, or 3 rows where the
-core is too low for 4 (4 x 42 um = 168 um plus row gaps). A fakeram has its pins on its left
-edge on M4, so the columns are mirrored in pairs. The even column of a pair is flipped about its
-vertical axis, the odd column is not, and both pin edges face a shared logic channel between them
-that holds the two columns' bank pipelines and hold buffers. Bank b is in column b/4 and row b%4,
-and pair b/8 has one clock gate. At a bank count that is not a multiple of 8 the last pair is
-single or partly filled, and its gate serves what it holds. One channel holds eight banks of about
-1,700 cells, 1,900 um2, which fits in a channel about 16 um wide at 70% local density over the
-168 um field height. The field is then about 134 um of macros plus four 16 um channels, about
-200 um of the 300 um core width. At 18 banks the estimate gives a core of about 241 um by 161 um,
-which is too low for 4 rows, and the field has 3 rows of 6 columns.
+The bank field takes the centre. It has ROWS rows, 3 up to 24 banks and 4 above, of NUM_COLUMNS
+columns. Bank b is in column b/ROWS and row b%ROWS, counted from the north, and column pair
+b/(2*ROWS) has one clock gate. At 18 banks the field has 3 rows of 6 columns in 3 pairs of 6 banks.
+A fakeram has its pins on its left edge on M4, so the columns are mirrored in pairs. The even column
+of a pair is flipped about its vertical axis, the odd column is not, and both pin edges face a
+shared logic channel between them that holds the two columns' bank pipelines and hold buffers. At a
+bank count that does not fill the last pair, that pair is single or partly filled, and its gate
+serves what it holds.
+
+Three rows of banks with 1.08 um between them are 128.2 um high, and the south strip for the AHB
+slave and control logic needs at least 20 um below them, so the core must be at least 148.2 um
+high (191.2 um for 4 rows). With 16,199 um2 of macros at 18 banks this holds once cells and taps
+take more than 4,400 um2, and the macro placement stops with an error otherwise.
+
+The 6 bank columns take 100.3 um of the core width. The 10 east macros fill columns as tall as the
+core allows, at most 4, histogram banks first and then the cold queue. A core under 171.2 um high
+takes 3 macros a column, which gives 4 east columns of 34.6 um together. With a 1.08 um gap behind
+each of the 3 bank pairs and the 2 east pairs, the macros span 140.3 um. The rest of the core width
+is logic space, shared out by weight in bank equivalents: each pair channel by the banks it serves,
+the west strip 4, the crossbar 3.5, the histogram channel 3 and the cold channel 2.
 
 The west strip holds the lane pins, both ``lr_ingress`` units, the budget registers and the root
-of the distribution. The east strip holds the crossbar, the 8 histogram macros as a mirrored pair
-of columns around the histogram channel, and the 2 cold-queue macros in a third column, all with
-their pins facing the logic, together with the cold collection and the cold pins on the east edge.
-The AHB slave and the fab_clk logic sit in the south near the histogram side.
+of the distribution. East of the field come the crossbar and the east columns, which alternate
+mirrored and unmirrored like the bank pairs. The histogram logic sits in the channel between the
+first two east columns and the cold logic in the channel between the third and fourth. In the
+3-high arrangement histogram banks 6 and 7 share the third column with the first cold-queue macro,
+so their pins face the cold channel. The cold pins are on the east edge. The AHB slave and the
+fab_clk logic sit in the south near the histogram side.
 
 .. list-table::
    :header-rows: 1
@@ -887,7 +950,7 @@ Signals route on M1 to M7. Power uses M1 and M2 rails, M5 and M6 straps, and an 
 that carries the block's supply pins. The M4 supply pins of each fakeram are strapped on M5. Clock
 trunks, from the root down to the last gate above the leaf buffers, route on M5 to M7. The static
 IR drop limit of 2% is 12.6 mV per rail at 0.63 V. For IR analysis the macros draw 1.2 mW per
-256x64 and 0.7 mW per 256x32 or 256x34, 45.4 mW in all at 32 banks.
+256x64 and 0.7 mW per 256x32 or 256x34, 28.6 mW in all at 18 banks.
 
 Timing
 ======
@@ -920,9 +983,9 @@ Timing
 Each interface budget applies to both directions of the interface. The lanes' ready outputs are
 held to 350 ps like their inputs, and ``cold_ready`` to 435 ps like the cold outputs. A lane input
 therefore has 869 - 350 - 26 = 493 ps from the pin to the capture register, which is placed at the
-west edge for that reason. Timed in func, ``scan_en`` would have to reach all scan flops and SRAM
-enables across about 310 um, about 385 ps, which does not fit a 435 ps budget, so it is timed in
-shift only.
+west edge for that reason. Timed in func, ``scan_en`` would have to reach all scan flops, clock
+gates and SRAM enables across the die within a 435 ps budget, so it is held at 0 by case analysis
+there and timed in shift only.
 
 LVT is the main library (flops and clock tree). SLVT is limited to 25% of cells, and RVT serves
 leakage recovery. Placed timing at SS, with scan flops, gates, derates and uncertainty, must be
@@ -931,11 +994,19 @@ within 5% of the period (43 ps) before routing starts.
 Scan
 ====
 
-The block has full scan with 16 chains, 15 on core_clk balanced by length and one on fab_clk. No
-chain mixes clocks, and no chain ends on the first stage of a synchronizer. Flops are swapped to
-SDFH after the floorplan and stitched by location after global placement. SDFH has only QN, so the
-chains invert. Clock gates are transparent while ``scan_en`` is high, and the SRAM chip enables are
-held low. Shift runs at 100 MHz on both clocks.
+The block has full scan with 16 chains. Chains 0 to 14 hold the core_clk flops, cut into 15 strips
+of equal count from west to east, and chain 15 holds the fab_clk flops. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``. No chain mixes clocks, and the second stage of each synchronizer
+follows its first stage in the chain, so that no chain ends on a first stage.
+
+Flops are swapped to SDFH after the floorplan and stitched by location after global placement,
+and the stitching connects the scan ports. In the RTL these ports are placeholders, with
+``scan_in`` unused and ``scan_out`` tied to 0. SDFH has only a QN output, so each flop holds the
+complement of the one before it, and a bit leaves a chain of n flops inverted when n is odd. The
+chain lengths of each build are given in its placement record.
+
+Clock gates, those inferred by synthesis included, are transparent while ``scan_en`` is high, and
+the SRAM chip enables are held low. Shift runs at 100 MHz on both clocks.
 
 Targets
 =======
