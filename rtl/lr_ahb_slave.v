@@ -70,9 +70,13 @@ module lr_ahb_slave (
   wire id_access   = (haddr == 16'h0000);
   wire local_error = bad_format | (id_access & hwrite);
 
+  // The port level ends the reset at the first edge that samples it high, so
+  // that a transfer in the first cycle after the reset is taken.
+  wire reset_active = reset_q & ~hresetn;
+
   // transfer control
   always @(posedge clk) begin
-    if (reset_q) begin
+    if (reset_active) begin
       state       <= STATE_IDLE;
       hreadyout_q <= 1'b1;
       hresp_q     <= 1'b0;
