@@ -81,20 +81,25 @@ module lr_cold_queue (
   wire [2:0]  fill_pop  = {3{read_pending}} & ~kept_pop & {kept_pop[1:0], 1'b1};
   wire [2:0]  fill_hold = {3{read_pending}} & ~slot_valid & {slot_valid[1:0], 1'b1};
 
+  // the raw reset empties the output at the first edge that samples it, ahead of the reset tree
   always @(posedge clk) begin
-    // the raw reset empties the output at the first edge that samples it, ahead of the reset tree
-    if (rst_local | reset_now) begin
+    if (rst_local | reset_now)
+      slot_valid <= 3'd0;
+    else
+      slot_valid <= pop ? (kept_pop | fill_pop) : (slot_valid | fill_hold);
+  end
+
+  always @(posedge clk) begin
+    if (rst_local) begin
       write_pointer <= 10'd0;
       read_pointer  <= 10'd0;
       read_pending  <= 1'b0;
-      slot_valid    <= 3'd0;
     end else begin
       if (push_accept)
         write_pointer <= write_pointer + 10'd1;
       if (read_issue)
         read_pointer <= read_pointer + 10'd1;
       read_pending <= read_issue;
-      slot_valid   <= pop ? (kept_pop | fill_pop) : (slot_valid | fill_hold);
     end
 
     read_macro <= read_pointer[0];
