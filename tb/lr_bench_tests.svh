@@ -867,6 +867,8 @@
 
     // core reset from idle, with every gate closed and ready high
     set_sweep(1'b0);
+    core_wait_until(next_epoch_cycle + 40);
+    lone_sample(0, random_page($urandom % NUM_REGIONS), 1'b0);
     core_wait_until(next_epoch_cycle + 1500);
     if (!sampled_ready[0] || !sampled_ready[1]) fail("lanes not ready before the reset from idle");
     core_reset_case(CORE_RESET_CYCLES);

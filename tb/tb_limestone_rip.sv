@@ -297,8 +297,9 @@ module tb_limestone_rip;
       end
     end
 
-    // a pass may follow a catch-up pass or start right after an init walk
     if (!(sampled_ready[0] || sampled_ready[1]) && ready_low_run == 0) ready_fall_cycle = core_cycle;
+
+    // a pass may follow a catch-up pass or start right after an init walk
     if (!(sampled_ready[0] && sampled_ready[1])) ready_low_run++;
     else begin
       if (ready_low_run > 1 && sweep_busy_until < core_cycle + PASS_CYCLES) sweep_busy_until = core_cycle + PASS_CYCLES;
@@ -330,12 +331,12 @@ module tb_limestone_rip;
     if (track_epochs) epoch_bookkeeping();
   endfunction
 
-  // A pass starts within a few cycles of the epoch start and ends inside the epoch.
   function automatic int current_slack();
     if (!track_epochs || core_cycle < sweep_busy_until) return (sample_slack > SWEEP_DELAY) ? sample_slack : SWEEP_DELAY;
     return sample_slack;
   endfunction
 
+  // A pass starts within a few cycles of the epoch start and ends inside the epoch.
   function automatic void epoch_bookkeeping();
     if (core_cycle == next_epoch_cycle - 8) begin
       sweep_busy_until = next_epoch_cycle + PASS_CYCLES;
@@ -485,6 +486,8 @@ module tb_limestone_rip;
     sample_slack       = 0;
     sweep_busy_until   = 0;
     ready_low_run      = 0;
+    ready_fall_cycle   = -1;
+    epoch_offset       = 0;
     cold_ready_percent = 100;
     core_reset_request = 1;
     core_reset_level   = 0;
