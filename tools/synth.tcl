@@ -2,6 +2,8 @@ foreach lib $::env(SYNTH_LIBS) {
   read_liberty $lib
 }
 set_dont_use $::env(SYNTH_DONT_USE)
+# inferred clock gates take the LVT x2 gate alone, while repair in the flow keeps every ICG barred
+unset_dont_use ICGx2_ASAP7_75t_L
 
 read_lef $::env(TECH_LEF)
 foreach lef $::env(SYNTH_LEFS) {
@@ -21,6 +23,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # every clock gate stays, also one whose enable is constant
 set_dont_touch [get_cells -hierarchical *u_icg]
+
+# clock gates from register enables
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 4
 
 synthesize -effort $::env(SYNTH_EFFORT)
 

@@ -21,5 +21,8 @@ $(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl
 	SYNTH_SDC=$(abspath $(SYNTH_SDC)) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef SYNTH_LEFS="$(SYNTH_LEFS)" \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_REPORTS=$(REPORTS_DIR) SYNTH_NETLIST=$@ \
-	$(GATESYN) --run-record $(LOG_DIR)/1_synth.run.json tools/synth.tcl 2> $(LOG_DIR)/1_synth.log
+	$(GATESYN) --run-record $(LOG_DIR)/1_synth_netlist.run.json tools/synth.tcl 2> $(LOG_DIR)/1_synth_netlist.log
 	cp $(SYNTH_SDC) $(RESULTS_DIR)/1_2_yosys.sdc
+
+# four-state simulation
+FOUR_STATE_SIM = poppy sim --cache $(WORK_HOME)/four_state_cache
