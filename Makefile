@@ -18,31 +18,45 @@ MACRO_LEFS = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro)
 
 # cells without a scan twin, latches and the platform's own exclusions
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
-# synthesis maps to LVT with some SLVT; RVT is left to leakage recovery, and flops stay LVT
+# Synthesis maps to LVT with some SLVT, and flops stay LVT. RVT is barred until leakage recovery,
+# because repair otherwise picks RVT buffers for long wires.
 SYNTH_DONT_USE = $(DONT_USE) DFFHQN*_ASAP7_75t_SL
+FLOW_DONT_USE  = $(DONT_USE) *_ASAP7_75t_R
 
 include tools/tools.mk
 
 ORFS = $(MAKE) --no-print-directory -C $(WORK_HOME) -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_HOME=$(FLOW_HOME) \
-       PROJECT_DIR=$(CURDIR) NUM_BANKS=$(NUM_BANKS) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
+       PROJECT_DIR=$(CURDIR) NUM_BANKS=$(NUM_BANKS) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
        -o $(SYNTH_NETLIST) -o $(RESULTS_DIR)/1_2_yosys.sdc
 
 PLACED_DEF = $(RESULTS_DIR)/3_place.def
 
-.PHONY: synth floorplan place check check-bad clean
+.PHONY: synth fresh floorplan place picture check check-bad clean
 
 synth: $(SYNTH_NETLIST)
 
-floorplan: synth
+# The stock flow is told to take the netlist as given, so a newer netlist clears its stages here.
+fresh: synth
+	if [ -e $(RESULTS_DIR)/1_synth.odb ] && [ $(SYNTH_NETLIST) -nt $(RESULTS_DIR)/1_synth.odb ]; then \
+	  rm -f $(RESULTS_DIR)/1_synth.* $(RESULTS_DIR)/[2-6]_*; \
+	fi
+
+floorplan: fresh
 	$(ORFS) floorplan
 
-place: synth
+place: fresh
 	$(ORFS) place
 	$(MAKE) $(PLACED_DEF)
 
 $(PLACED_DEF): $(RESULTS_DIR)/3_place.odb
 	DESIGN_DEF=$@ DESIGN_ODB=$< $(OPENROAD_EXE) -exit flow/write_def.tcl > $(LOG_DIR)/3_place_def.log
+
+# layout picture of the placed design
+picture: $(PLACED_DEF) flow/picture.tcl
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=runs/placed.png PICTURE_WIDTH=800 \
+	openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log
 
 check: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=flow/config.mk NUM_BANKS=$(NUM_BANKS) \

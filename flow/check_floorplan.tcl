@@ -160,7 +160,7 @@ result macros [expr {[llength $banks] == $num_banks && [llength $macros] == $num
 # scan chains
 # Chains are followed through buffers and inverters from scan_in[k] to scan_out[k].
 proc is_repeater {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
 }
 
 proc clock_root {net} {
@@ -206,7 +206,7 @@ proc successor {net} {
       }
       if {[$pin isInputSignal] && [is_repeater $inst] && $inst ni $seen} {
         lappend seen $inst
-        set flip [string match INV* [[$inst getMaster] getName]]
+        set flip [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend nets [list [$out getNet] [expr {$inverted ^ $flip}]]
@@ -273,6 +273,44 @@ if {$stitched != $scan_flops || $scan_flops == 0} {
 result chains [expr {[llength $chain_faults] == 0}] \
   "lengths $lengths [lrange $chain_faults 0 4]"
 
+# clock gate test enables
+# Every gate passes the clock while scan_en is high, so its SE pin must reach the scan_en port through
+# buffers and inverter pairs alone. A tie cell or other logic there would stop the chains behind it.
+proc input_port {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 50 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {$inverted ? "inverted [$bterm getName]" : [$bterm getName]}]
+    }
+    set next "NULL"
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set inst [$pin getInst]
+        if {![is_repeater $inst]} {
+          return [[$inst getMaster] getName]
+        }
+        set inverted [expr {$inverted ^ [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]}]
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return none
+}
+set gates 0
+set gate_faults {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    incr gates
+    set source [input_port [[$inst findITerm SE] getNet]]
+    if {$source ne "scan_en"} {
+      lappend gate_faults "[$inst getName] from $source"
+    }
+  }
+}
+result gates [expr {$gates > 0 && [llength $gate_faults] == 0}] \
+  "$gates clock gates, [llength $gate_faults] with SE off scan_en [lrange $gate_faults 0 4]"
+
 # routing layers
 set tech [ord::get_db_tech]
 set top_signal [[$tech findLayer [dict get $settings MAX_ROUTING_LAYER]] getRoutingLevel]
@@ -291,5 +329,5 @@ foreach bterm [$block getBTerms] {
 result layers [expr {$top_signal == 7 && [llength $pin_faults] == 0}] \
   "signals up to [dict get $settings MAX_ROUTING_LAYER], [llength $pin_faults] pins on the wrong layers [lrange $pin_faults 0 3]"
 
-puts "$failures of 8 checks failed"
+puts "$failures of 9 checks failed"
 exit [expr {$failures > 0}]

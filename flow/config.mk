@@ -21,9 +21,13 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
 export TARGET_UTILIZATION = 62
+export PLACED_CELL_GROWTH = 1.20
 export DIE_ASPECT         = 1.5
 export CORE_MARGIN        = 2.16
 export PRE_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/floorplan.tcl
+# The floorplan's own setup repair times the netlist without wires and trades the slack that it sees for
+# RVT cells. Buffers from synthesis are removed instead, and placement repairs from the placed wires.
+export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 
 # macros
@@ -41,6 +45,7 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 export PLACE_DENSITY      = 0.62
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -25,6 +25,11 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
+# Placement adds repeaters, port buffers and larger sizes. The core is sized for the placed cell area,
+# which is the netlist's scan-flop area times the growth measured on earlier placements.
+set netlist_area $cell_area
+set cell_area [expr {$netlist_area * $::env(PLACED_CELL_GROWTH)}]
+
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} {
@@ -46,7 +51,8 @@ proc die_height {area aspect margin} {
 }
 
 # taps every 25 um of each row, and endcaps at both ends of every row piece between macro columns
-set pairs [expr {(($::env(NUM_BANKS) + 3) / 4 + 1) / 2}]
+set bank_rows [expr {$::env(NUM_BANKS) <= 24 ? 3 : 4}]
+set pairs [expr {(($::env(NUM_BANKS) + $bank_rows - 1) / $bank_rows + 1) / 2}]
 set tap_area_total 0.0
 for {set pass 0} {$pass < 2} {incr pass} {
   set area [expr {($cell_area + $macro_area + $tap_area_total) / $utilization}]
@@ -54,7 +60,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set core_height [expr {$height - 2.0 * $margin}]
   set core_width [expr {$aspect * $height - 2.0 * $margin}]
   set rows [expr {int($core_height / $row_height)}]
-  set field_share [expr {min(1.0, 4 * 42.0 / $core_height)}]
+  set field_share [expr {min(1.0, $bank_rows * 42.0 / $core_height)}]
   set taps_per_row [expr {ceil($core_width / 25.0) + 2 + 2 * ($pairs + 4) * $field_share}]
   set tap_area_total [expr {$rows * $taps_per_row * $tap_area}]
 }
@@ -71,7 +77,8 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 unset -nocomplain ::env(CORE_UTILIZATION)
 
-utl::report [format "floorplan: cells %.0f um2, macros %.0f um2 (%d), taps %.0f um2" $cell_area $macro_area $macro_count $tap_area_total]
+utl::report [format "floorplan: cells %.0f um2 from %.0f um2 in the netlist, macros %.0f um2 (%d), taps %.0f um2" \
+  $cell_area $netlist_area $macro_area $macro_count $tap_area_total]
 utl::report [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %.1f%% utilization" \
   $die_width $die_height $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area + $tap_area_total) / ($core_width * $core_height)}]]

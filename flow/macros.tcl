@@ -43,14 +43,15 @@ if {[llength $hist] != 8 || [llength $cold] != 2 || [llength $banks] < 18 || [ll
 }
 
 # field shape
-# Four rows of banks fit when a south strip of at least 20 um is left for the AHB and control logic, else three.
+# The RTL clocks bank b from pair b / (2 * rows), with three rows up to 24 banks and four above, so the
+# field follows the same rule.
 set stack_gap 1.08
 set bank_width [macro_width [lindex $banks 0]]
 set bank_height [macro_height [lindex $banks 0]]
 set core_height [expr {$core_uy - $core_ly}]
-set rows 4
-if {4 * $bank_height + 3 * $stack_gap + 20.0 > $core_height} {
-  set rows 3
+set rows [expr {[llength $banks] <= 24 ? 3 : 4}]
+if {$rows * $bank_height + ($rows - 1) * $stack_gap + 20.0 > $core_height} {
+  utl::error FLW 903 "macros: $rows rows of banks leave no south strip in a core [format %.1f $core_height] um high"
 }
 set columns [expr {([llength $banks] + $rows - 1) / $rows}]
 set pairs [expr {($columns + 1) / 2}]

@@ -21,11 +21,16 @@ set_io_pin_constraint -pin_names [ports cold_*] \
   -region right:[span [expr {0.2 * $die_height}] [expr {0.8 * $die_height}]]
 
 # south edge: scan in the west part, AHB and fab_clk below the histogram side
-set_io_pin_constraint -pin_names [concat [ports scan_*] core_rst_n] \
+set_io_pin_constraint -pin_names [ports scan_*] \
   -region bottom:[span [expr {0.1 * $die_width}] [expr {0.45 * $die_width}]]
 set_io_pin_constraint -pin_names [concat [ports ahb_*] fab_clk] \
   -region bottom:[span [expr {0.55 * $die_width}] [expr {0.95 * $die_width}]]
 
 # core_clk enters at the centre of the south edge
 place_pin -pin_name core_clk -layer $::env(IO_PLACER_V) -location [list [expr {$die_width / 2.0}] 0] \
+  -force_to_die_boundary
+
+# The raw core reset drops the lane ready at the west edge and cold_valid at the east edge within its
+# input budget, so it enters beside core_clk, halfway between the two.
+place_pin -pin_name core_rst_n -layer $::env(IO_PLACER_V) -location [list [expr {$die_width / 2.0 + 1.0}] 0] \
   -force_to_die_boundary
