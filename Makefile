@@ -2,7 +2,7 @@ DESIGN     = limestone_rip
 NUM_BANKS ?= 18
 THREADS   ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
-WORK_HOME ?= $(realpath build)/flow
+WORK_HOME ?= $(shell mkdir -p build && realpath build)/flow
 
 RESULTS_DIR = $(WORK_HOME)/results/asap7/$(DESIGN)/base
 REPORTS_DIR = $(WORK_HOME)/reports/asap7/$(DESIGN)/base
@@ -72,3 +72,5 @@ check-bad:
 
 clean:
 	rm -rf $(WORK_HOME)
+
+include checks.mk
