@@ -899,10 +899,12 @@ synthesized netlist, and fixed at RTL freeze.
    * - well taps and end caps
      - a tap every 25 um of a row, end caps at both ends of each row piece between macro columns
 
-The core area is the sum divided by 0.62. The die height H then solves
-(1.5 H - 4.32)(H - 4.32) = core area, the core is rounded to whole rows (0.27 um) and sites
+Placement adds buffers, repair and hold cells, which grew the cell area by 20% over the
+synthesized netlist with scan flops in the trial placement, so the synthesized cell area is taken
+1.20 times (``PLACED_CELL_GROWTH``). The core area is the sum divided by 0.62. The die height H then
+solves (1.5 H - 4.32)(H - 4.32) = core area, the core is rounded to whole rows (0.27 um) and sites
 (0.054 um), and the die width is kept at 1.5 times the die height. The floorplan record of each
-build gives the resulting die.
+build gives the resulting die (291.6 um by 194.4 um in the trial placement at 18 banks).
 
 The bank field takes the centre. It has ROWS rows, 3 up to 24 banks and 4 above, of NUM_COLUMNS
 columns. Bank b is in column b/ROWS and row b%ROWS, counted from the north, and column pair
