@@ -27,7 +27,10 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # clock gates from register enables
 set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 4
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# inner stages and clock gate hints guide the equivalence proof of the layout's netlist
+file delete -force $::env(SYNTH_HINTS)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_HINTS)
+write_hints $::env(SYNTH_HINTS)
 
 report_results > $::env(SYNTH_REPORTS)/synth_results.txt
 report_cell_usage > $::env(SYNTH_REPORTS)/synth_stat.txt
