@@ -30,3 +30,124 @@ xcheck-bad:
 	mkdir -p $(LOG_DIR)
 	$(XCHECK) +no_core_reset > $(LOG_DIR)/xcheck_bad.log 2>&1 || true
 	grep -q '^XCHECK FAIL' $(LOG_DIR)/xcheck_bad.log
+
+# own sign-off scripts, on the final layout and netlist
+CHECK_DIR      = $(WORK_HOME)/checks
+FINAL_LAYOUT   = $(RESULTS_DIR)/6_final.odb
+FINAL_NETLIST  = $(RESULTS_DIR)/6_final.v
+PLACED_LAYOUT  = $(RESULTS_DIR)/3_place.odb
+PLACED_NETLIST = $(RESULTS_DIR)/3_place.v
+
+CLOCK_SLEW_LIMIT_PS   = 50
+TRUNK_LAYERS          = M5 M6 M7
+TRUNK_SHARE_LIMIT_PCT = 95
+IDLE_RATIO_LIMIT_PCT  = 15
+SLVT_LIMIT_PCT        = 25
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+CELL_LIBS    = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                 INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                 SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,\
+                 $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+export CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
+export CHECK_RC_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
+export CHECK_RC_SETTINGS  = $(PLATFORM_DIR)/setRC.tcl
+export CHECK_WORK         = $(CHECK_DIR)
+export CHECK_LIBS_slow    = $(call CELL_LIBS,SS) $(MACRO_LIBS)
+export CHECK_LIBS_fast    = $(call CELL_LIBS,FF) $(MACRO_LIBS)
+export CHECK_LIBS_typical = $(call CELL_LIBS,TT) $(MACRO_LIBS)
+CHECK_MODELS = "tb/macros/*.v" "tb/cells/*.v"
+
+# Power falls back to the placed design, with estimated wires, until the flow has a final layout.
+POWER_LAYOUT  = $(if $(wildcard $(FINAL_LAYOUT)),$(FINAL_LAYOUT),$(PLACED_LAYOUT))
+POWER_NETLIST = $(if $(wildcard $(FINAL_LAYOUT)),$(FINAL_NETLIST),$(PLACED_NETLIST))
+WORKLOAD_RUN  = +test=workload +seed=1
+IDLE_RUN      = +test=idle +seed=2
+
+.PHONY: own-checks scan-shift clock-slew trunk-layers idle-power slvt-share
+.PHONY: own-checks-bad scan-shift-bad clock-slew-bad trunk-layers-bad idle-power-bad slvt-share-bad
+
+own-checks: scan-shift clock-slew trunk-layers idle-power slvt-share
+
+own-checks-bad: scan-shift-bad clock-slew-bad trunk-layers-bad idle-power-bad slvt-share-bad
+
+$(PLACED_NETLIST): $(PLACED_LAYOUT)
+	mkdir -p $(LOG_DIR)
+	NETLIST_ODB=$< NETLIST_FILE=$@ $(OPENROAD_EXE) -exit checks/write_netlist.tcl \
+	  > $(LOG_DIR)/3_place_netlist.log
+
+SCAN_SHIFT = python3 checks/scan_shift.py --liberty $$CHECK_LIBS_typical --models $(CHECK_MODELS) \
+             --simulator "$(CHECK_SIM) --top scan_shift_tb"
+
+scan-shift:
+	$(SCAN_SHIFT) --work $(CHECK_DIR)/scan_shift $(FINAL_NETLIST)
+
+# chain 3 has a flop whose scan enable is tied low, so it loads its data input while shifting
+scan-shift-bad:
+	mkdir -p $(CHECK_DIR)
+	! $(SCAN_SHIFT) --work $(CHECK_DIR)/scan_shift_bad tests/cases/scan_bad.v > $(CHECK_DIR)/scan_shift_bad.log
+	grep -q '^shift chain 3 compared [0-9]* errors [1-9]' $(CHECK_DIR)/scan_shift_bad.log
+	grep -q '^FAIL scan_shift: 1 of 16 chains' $(CHECK_DIR)/scan_shift_bad.log
+
+CLOCK_SLEW = CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) $(CHECK_ROUTER) checks/clock_slew.tcl
+
+clock-slew:
+	mkdir -p $(CHECK_DIR)
+	failed=0; \
+	for mode in func shift; do \
+	  for corner in slow fast typical; do \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=constraints/$$mode.sdc CHECK_LAYOUT=$(FINAL_LAYOUT) \
+	    $(CLOCK_SLEW) > $(CHECK_DIR)/clock_slew_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    grep -E '^(over|clock_slew_ps|PASS|FAIL) ' $(CHECK_DIR)/clock_slew_$${mode}_$$corner.log || failed=1; \
+	  done; \
+	done; \
+	if [ $$failed = 0 ]; then echo "PASS clock_slew"; else echo "FAIL clock_slew"; exit 1; fi
+
+# the clock enters with a 200 ps edge
+clock-slew-bad:
+	mkdir -p $(CHECK_DIR)
+	! CHECK_MODE=func CHECK_CORNER=slow CHECK_SDC=tests/cases/clock_bad.sdc \
+	  CHECK_LAYOUT=tests/cases/clock_bad.def $(CLOCK_SLEW) > $(CHECK_DIR)/clock_slew_bad.log 2>&1
+	grep -q '^FAIL clock_slew func slow: 1 clock pins over' $(CHECK_DIR)/clock_slew_bad.log
+
+TRUNK_LAYERS_CHECK = TRUNK_LAYERS="$(TRUNK_LAYERS)" TRUNK_SHARE_LIMIT_PCT=$(TRUNK_SHARE_LIMIT_PCT) \
+                     $(CHECK_ROUTER) checks/trunk_layers.tcl
+
+trunk-layers:
+	mkdir -p $(CHECK_DIR)
+	CHECK_LAYOUT=$(FINAL_LAYOUT) $(TRUNK_LAYERS_CHECK) > $(CHECK_DIR)/trunk_layers.log 2>&1; \
+	status=$$?; grep -E '^(layout|trunk_[a-z_]*|PASS|FAIL) ' $(CHECK_DIR)/trunk_layers.log; exit $$status
+
+# the trunk above the clock gate is routed on M2 and M3
+trunk-layers-bad:
+	mkdir -p $(CHECK_DIR)
+	! CHECK_LAYOUT=tests/cases/clock_bad.def $(TRUNK_LAYERS_CHECK) > $(CHECK_DIR)/trunk_layers_bad.log 2>&1
+	grep -q '^FAIL trunk_layers: 0.00% of trunk wire' $(CHECK_DIR)/trunk_layers_bad.log
+
+IDLE_POWER = python3 checks/idle_power.py --layout $(POWER_LAYOUT) --netlist $(POWER_NETLIST) \
+             --sdc constraints/func.sdc \
+             --rtl $(SYNTH_RTL) --bench model/lr_model.sv tb/tb_limestone_rip.sv --include tb \
+             --models $(CHECK_MODELS) --liberty $$CHECK_LIBS_typical \
+             --corner typical $$CHECK_LIBS_typical --corner slow $$CHECK_LIBS_slow \
+             --simulator "$(CHECK_SIM)" --router "$(CHECK_ROUTER)" --power-script checks/power.tcl \
+             --limit-pct $(IDLE_RATIO_LIMIT_PCT) --workload "$(WORKLOAD_RUN)"
+
+idle-power: $(POWER_NETLIST)
+	$(IDLE_POWER) --idle "$(IDLE_RUN)" --work $(CHECK_DIR)/idle_power
+
+# the workload run stands in for the idle run, so idle power equals full load
+idle-power-bad: $(POWER_NETLIST)
+	mkdir -p $(CHECK_DIR)
+	! $(IDLE_POWER) --idle "$(WORKLOAD_RUN)" --work $(CHECK_DIR)/idle_power_bad > $(CHECK_DIR)/idle_power_bad.log
+	grep -q '^FAIL idle_power: idle power over' $(CHECK_DIR)/idle_power_bad.log
+
+slvt-share:
+	python3 checks/vt_share.py --limit-pct $(SLVT_LIMIT_PCT) $(FINAL_NETLIST)
+
+# two of the four cells are SLVT
+slvt-share-bad:
+	mkdir -p $(CHECK_DIR)
+	! python3 checks/vt_share.py --limit-pct $(SLVT_LIMIT_PCT) tests/cases/slvt_bad.v \
+	  > $(CHECK_DIR)/slvt_share_bad.log
+	grep -q '^FAIL slvt_share: 50.00% of cells are SLVT' $(CHECK_DIR)/slvt_share_bad.log
