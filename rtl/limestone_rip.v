@@ -113,6 +113,7 @@ module limestone_rip #(
 
   // time and sweep
   wire [12:0]            now;
+  wire [12:0]            now_next;
   wire                   tick;
   wire                   epoch_start;
   wire                   pass_seq;
@@ -347,7 +348,7 @@ module limestone_rip #(
         .request1_tag   (column1_tag[C*16 +: 16]),
         .request1_budget(column1_budget[C*12 +: 12]),
         .request1_write (column1_write[C]),
-        .now            (now),
+        .now_next       (now_next),
         .shift          (shift),
         .pass_seq       (pass_seq),
         .pass_mode      (pass_mode),
@@ -380,6 +381,7 @@ module limestone_rip #(
     .rst        (rst_core),
     .shift      (shift),
     .now        (now),
+    .now_next   (now_next),
     .tick       (tick),
     .epoch_start(epoch_start)
   );

@@ -26,7 +26,7 @@ module lr_bank #(
   input  wire [11:0] request1_budget,
   input  wire        request1_write,
 
-  input  wire [12:0] now,
+  input  wire [12:0] now_next,
   input  wire [4:0]  shift,
 
   input  wire        pass_seq,
@@ -139,6 +139,32 @@ module lr_bank #(
 
   assign enable = enable_reg;
 
+  // The bank acts on these copies only in a cycle after one of its own edges, which is also a
+  // pair edge, so each copy trails its source by exactly one cycle. The pass fields are copied
+  // together so that a new pass is never seen with the old mode.
+  reg        pass_seq_copy;
+  reg  [1:0] pass_mode_copy;
+  reg        report_idle_copy;
+  reg        sweep_urgent_copy;
+  reg [11:0] idle_threshold_copy;
+  reg  [4:0] shift_copy;
+
+  always @(posedge pair_clk) begin
+    if (rst_local) begin
+      pass_seq_copy     <= 1'b0;
+      pass_mode_copy    <= MODE_INIT;
+      report_idle_copy  <= 1'b0;
+      sweep_urgent_copy <= 1'b0;
+    end else begin
+      pass_seq_copy     <= pass_seq;
+      pass_mode_copy    <= pass_mode;
+      report_idle_copy  <= report_idle;
+      sweep_urgent_copy <= sweep_urgent;
+    end
+    idle_threshold_copy <= idle_threshold;
+    shift_copy          <= shift;
+  end
+
   // incoming requests
   wire match0 = request0_valid & (request0_bank == BANK_ID);
   wire match1 = request1_valid & (request1_bank == BANK_ID);
@@ -249,10 +275,10 @@ module lr_bank #(
   reg  [1:0] deferred_reg;
 
   // bank arbitration
-  wire       pass_pending = (done_seq != pass_seq);
+  wire       pass_pending = (done_seq != pass_seq_copy);
   wire       walk_pending = pass_pending & ~walk_finished;
-  wire       init_mode    = (pass_mode == MODE_INIT);
-  wire       catchup_mode = (pass_mode == MODE_CATCHUP);
+  wire       init_mode    = (pass_mode_copy == MODE_INIT);
+  wire       catchup_mode = (pass_mode_copy == MODE_CATCHUP);
 
   wire [1:0] samples_in_flight = {1'b0, stage3_valid & stage3_sample}
                                + {1'b0, stage4_valid & stage4_sample}
@@ -268,7 +294,7 @@ module lr_bank #(
   // init writes wait for an empty pipeline so that no write-back lands on them
   wire init_can    = walk_pending & init_mode & ~stage3_valid & ~stage4_valid & ~stage5_valid;
 
-  wire walk_go      = (walk_can | init_can) & (sweep_urgent | ~sample_can);
+  wire walk_go      = (walk_can | init_can) & (sweep_urgent_copy | ~sample_can);
   wire issue_sample = sample_can & ~walk_go;
   wire issue_read   = issue_sample | (walk_go & ~init_mode);
   wire init_write   = walk_go & init_mode;
@@ -330,6 +356,14 @@ module lr_bank #(
     stage4_data <= stage3_forward ? write_word : read_data;
   end
 
+  // The time base's next value, taken at the same edge as stage 4, equals its now in the
+  // cycle that follows.
+  reg [12:0] now;
+
+  always @(posedge bank_clk) begin
+    now <= now_next;
+  end
+
   // edge 5 entry checks and ages
   wire        stage4_entry  = stage4_fields[8];
   wire [15:0] stage4_tag    = stage4_fields[24:9];
@@ -355,7 +389,7 @@ module lr_bank #(
   wire [31:0] installed      = {install_parity, 1'b0, 1'b1, op_time, stage4_tag};
 
   // budget and threshold limits are stored plus one so that one compare serves every test
-  wire [11:0] limit_base = stage4_sample ? stage4_budget : idle_threshold;
+  wire [11:0] limit_base = stage4_sample ? stage4_budget : idle_threshold_copy;
   wire [12:0] limit_next = (~stage4_sample & catchup_mode) ? idle_ticks : {1'b0, limit_base} + 13'd1;
 
   always @(posedge bank_clk) begin
@@ -416,7 +450,7 @@ module lr_bank #(
 
       assign reach[i]     = (stage5_age[i] >= stage5_limit);
       assign saturate[i]  = stage5_live[i] & (stage5_age[i][12] | (catchup_mode & ~reach[i]));
-      assign want[i]      = (stage5_live[i] & report_idle & ~old_entry[30] & (catchup_mode ? saturate[i] : reach[i]))
+      assign want[i]      = (stage5_live[i] & report_idle_copy & ~old_entry[30] & (catchup_mode ? saturate[i] : reach[i]))
                           | (sampled & reach[i] & ~stage5_cold);
       assign keep_cold[i] = sampled & reach[i] & stage5_cold;
 
@@ -442,7 +476,7 @@ module lr_bank #(
       if (walk_go)
         walk_word <= walk_word + 8'd1;
       if (walk_done) begin
-        done_seq <= pass_seq;
+        done_seq <= pass_seq_copy;
         walk_finished <= 1'b0;
       end else if (walk_go & ~init_mode & (walk_word == 8'hff)) begin
         walk_finished <= 1'b1;
@@ -457,7 +491,7 @@ module lr_bank #(
   wire [5:0]  hit_region = stage5_entry ? stage5_data[47:42] : stage5_data[15:10];
   wire [4:0]  hit_bin = (hit_age == 13'd0) ? 5'd0
                       : hit_age[12] ? 5'd31
-                      : shift + {1'b0, top_bit(hit_age[11:0])};
+                      : shift_copy + {1'b0, top_bit(hit_age[11:0])};
 
   wire        result_push = stage5_valid & stage5_hit;
   wire [2:0]  result_count_next = result_count + {2'd0, result_push} - {2'd0, result_valid_reg};

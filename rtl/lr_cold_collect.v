@@ -50,23 +50,31 @@ module lr_cold_collect #(
   reg [NUM_BANKS-1:0]    credit_reg;
   reg [NUM_BANKS-1:0]    priority_mask;
 
+  reg                 grant_valid;
+  reg [NUM_BANKS-1:0] grant_reg;
+
   reg        push_valid_reg;
   reg [33:0] push_record;
   reg [31:0] pushed_count;
 
-  // round-robin pick into the push register
+  // The grant is registered and the record is muxed from its input register a cycle later. The
+  // credit returns only when the record leaves, so that the bank cannot overwrite it earlier.
   wire                 load    = ~push_valid_reg | push_ready;
+  wire                 advance = grant_valid & load;
+  wire [NUM_BANKS-1:0] release_bank = {NUM_BANKS{advance}} & grant_reg;
+
+  // round-robin pick into the grant register
   wire [NUM_BANKS-1:0] masked  = held_valid & priority_mask;
   wire [NUM_BANKS-1:0] covered = |masked ? prefix_or(masked) : prefix_or(held_valid);
   wire [NUM_BANKS-1:0] grant   = covered & ~(covered << 1);
-  wire                 take    = load & |held_valid;
+  wire                 take    = (~grant_valid | load) & |held_valid;
 
   reg [33:0] picked_record;
 
   always @* begin
     picked_record = 34'd0;
     for (i = 0; i < NUM_BANKS; i = i + 1)
-      picked_record = picked_record | ({34{grant[i]}} & held_record[i*34 +: 34]);
+      picked_record = picked_record | ({34{grant_reg[i]}} & held_record[i*34 +: 34]);
   end
 
   generate
@@ -77,7 +85,7 @@ module lr_cold_collect #(
           credit_reg[b] <= 1'b0;
         end else begin
           held_valid[b] <= (held_valid[b] & ~(take & grant[b])) | report_valid[b];
-          credit_reg[b] <= take & grant[b];
+          credit_reg[b] <= release_bank[b];
         end
 
         if (report_valid[b])
@@ -89,18 +97,23 @@ module lr_cold_collect #(
   always @(posedge clk) begin
     if (rst_local) begin
       priority_mask  <= {NUM_BANKS{1'b0}};
+      grant_valid    <= 1'b0;
       push_valid_reg <= 1'b0;
       pushed_count   <= 32'd0;
     end else begin
       if (take)
         priority_mask <= covered << 1;
+      if (~grant_valid | load)
+        grant_valid <= take;
       if (load)
-        push_valid_reg <= take;
+        push_valid_reg <= grant_valid;
       if (push_valid_reg & push_ready)
         pushed_count <= pushed_count + 32'd1;
     end
 
     if (take)
+      grant_reg <= grant;
+    if (advance)
       push_record <= picked_record;
   end
 
@@ -164,6 +177,6 @@ module lr_cold_collect #(
   assign push_data      = push_record;
   assign deferred_count = deferred_accumulator;
   assign cold_count     = pushed_count;
-  assign busy           = |held_valid | push_valid_reg | |credit_reg | |group_sum | |deferred_total;
+  assign busy           = |held_valid | grant_valid | push_valid_reg | |credit_reg | |group_sum | |deferred_total;
 
 endmodule

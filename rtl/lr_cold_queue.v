@@ -19,7 +19,6 @@ module lr_cold_queue (
   output wire        busy
 );
 
-  integer k;
   genvar m;
 
   reg rst_local;
@@ -37,6 +36,7 @@ module lr_cold_queue (
   // output slot and two spare slots, slot 0 drives the port
   reg [2:0]  slot_valid;
   reg [33:0] slot_record [0:2];
+  reg [5:0]  region_copy;
 
   wire [9:0] stored        = write_pointer - read_pointer;
   wire       storage_empty = (stored == 10'd0);
@@ -81,6 +81,12 @@ module lr_cold_queue (
   wire [2:0]  fill_pop  = {3{read_pending}} & ~kept_pop & {kept_pop[1:0], 1'b1};
   wire [2:0]  fill_hold = {3{read_pending}} & ~slot_valid & {slot_valid[1:0], 1'b1};
 
+  // Slot 0 and its own copy of the region drive the port and nothing else, so that the
+  // outputs leave straight from registers.
+  wire        head_load  = pop | fill_hold[0];
+  wire [33:0] head_moved = fill_pop[0] ? arriving : slot_record[1];
+  wire [33:0] head_next  = pop ? head_moved : arriving;
+
   // the raw reset empties the output at the first edge that samples it, ahead of the reset tree
   always @(posedge clk) begin
     if (rst_local | reset_now)
@@ -104,17 +110,24 @@ module lr_cold_queue (
 
     read_macro <= read_pointer[0];
 
-    for (k = 0; k < 3; k = k + 1) begin
-      if (pop)
-        slot_record[k] <= fill_pop[k] ? arriving : slot_record[(k + 1) % 3];
-      else if (fill_hold[k])
-        slot_record[k] <= arriving;
+    if (head_load) begin
+      slot_record[0] <= head_next;
+      region_copy    <= head_next[29:24];
     end
+
+    if (pop)
+      slot_record[1] <= fill_pop[1] ? arriving : slot_record[2];
+    else if (fill_hold[1])
+      slot_record[1] <= arriving;
+
+    // a pop leaves slot 2 empty unless it is filled
+    if (pop ? fill_pop[2] : fill_hold[2])
+      slot_record[2] <= arriving;
   end
 
   assign cold_valid  = slot_valid[0];
   assign cold_page   = slot_record[0][29:0];
-  assign cold_region = slot_record[0][29:24];
+  assign cold_region = region_copy;
   assign cold_cause  = slot_record[0][30];
   assign cold_write  = slot_record[0][31];
   assign cold_epoch  = slot_record[0][33:32];

@@ -125,6 +125,8 @@ module lr_csr_core #(
   reg  [11:0]  budget_read;
   reg  [31:0]  sample_sum;
   reg  [31:0]  untracked_sum;
+  reg  [31:0]  deferred_snapshot;
+  reg  [31:0]  cold_snapshot;
 
   reg          sweep_enable_q;
   reg          freeze_q;
@@ -143,6 +145,7 @@ module lr_csr_core #(
   reg  [7:0]   access_address_q;
 
   reg          shift_pending_q;
+  reg          drained_q;
   reg          overflow_sticky;
   reg          parity_sticky;
 
@@ -188,12 +191,14 @@ module lr_csr_core #(
       request_wdata   <= cfg_wdata;
     end
     if (state == STATE_DECODE) begin
-      word_select   <= low_page ? (16'd1 << word) : 16'd0;
-      budget_select <= budget_hit;
-      decode_error  <= ~mapped | (request_write & read_only);
-      budget_read   <= budget_table[budget_index * 12 +: 12];
-      sample_sum    <= accepted_count0 + accepted_count1;
-      untracked_sum <= untracked_count0 + untracked_count1;
+      word_select       <= low_page ? (16'd1 << word) : 16'd0;
+      budget_select     <= budget_hit;
+      decode_error      <= ~mapped | (request_write & read_only);
+      budget_read       <= budget_table[budget_index * 12 +: 12];
+      sample_sum        <= accepted_count0 + accepted_count1;
+      untracked_sum     <= untracked_count0 + untracked_count1;
+      deferred_snapshot <= deferred_count;
+      cold_snapshot     <= cold_count;
     end
   end
 
@@ -208,7 +213,7 @@ module lr_csr_core #(
   wire write_strobe   = execute & request_write;
 
   wire [31:0] status_value = {24'd0, shift_pending_q, parity_sticky, overflow_sticky, skip_count,
-                              catchup_busy, drained, init_busy};
+                              catchup_busy, drained_q, init_busy};
 
   wire [31:0] read_value =
       ({32{word_select[WORD_CONTROL]}}        & {30'd0, freeze_q, sweep_enable_q})
@@ -219,8 +224,8 @@ module lr_csr_core #(
     | ({32{word_select[WORD_HIST_INDEX]}}     & {21'd0, hist_index})
     | ({32{word_select[WORD_SAMPLE_COUNT]}}   & sample_sum)
     | ({32{word_select[WORD_UNTRACKED]}}      & untracked_sum)
-    | ({32{word_select[WORD_DEFERRED]}}       & deferred_count)
-    | ({32{word_select[WORD_COLD]}}           & cold_count)
+    | ({32{word_select[WORD_DEFERRED]}}       & deferred_snapshot)
+    | ({32{word_select[WORD_COLD]}}           & cold_snapshot)
     | ({32{budget_select}}                    & {20'd0, budget_read});
 
   // histogram access engine
@@ -375,12 +380,13 @@ module lr_csr_core #(
   reg       parity_clear_seen;
   reg       force_pass_q;
   reg       init_request_q;
+  reg       shift_stopped;
   reg       shift_settled;
   reg       shift_applied;
   reg [4:0] shift_q;
 
   wire shift_change   = shift_toggle ^ shift_seen;
-  wire shift_apply    = shift_pending_q & shift_settled & ~shift_applied & ~shift_change & drained;
+  wire shift_apply    = shift_pending_q & shift_settled & ~shift_applied & ~shift_change & drained_q;
   wire overflow_clear = overflow_clear_toggle ^ overflow_clear_seen;
   wire parity_clear   = parity_clear_toggle ^ parity_clear_seen;
 
@@ -392,7 +398,9 @@ module lr_csr_core #(
       parity_clear_seen   <= 1'b0;
       force_pass_q        <= 1'b0;
       init_request_q      <= 1'b0;
+      drained_q           <= 1'b0;
       shift_pending_q     <= 1'b0;
+      shift_stopped       <= 1'b0;
       shift_settled       <= 1'b0;
       shift_applied       <= 1'b0;
       shift_q             <= 5'd0;
@@ -407,8 +415,11 @@ module lr_csr_core #(
       force_pass_q   <= force_toggle ^ force_seen;
       init_request_q <= shift_apply;
 
-      // lanes stop one cycle after shift_pending rises, so drained is trusted only from the cycle after
-      shift_settled <= shift_pending_q & ~shift_change;
+      // The lanes stop one cycle after shift_pending rises and drained is registered, so drained_q
+      // is trusted only two cycles after.
+      drained_q     <= drained;
+      shift_stopped <= shift_pending_q & ~shift_change;
+      shift_settled <= shift_stopped & shift_pending_q & ~shift_change;
 
       // shift_pending is held until the init walk is seen, so the lanes are never released in between
       if (shift_change) begin

@@ -34,6 +34,9 @@ module lr_sweep #(
   localparam [1:0] MODE_CATCHUP = 2'd1;
   localparam [1:0] MODE_INIT    = 2'd2;
 
+  // A bank copies pass_seq at its first pair clock edge after the toggle, which comes at the third
+  // edge when the field and pair gates start closed. The AND registered at the fourth edge is then
+  // clear, so a guard of 4 has no cycle to spare.
   localparam [2:0] GUARD_CYCLES = 3'd4;
 
   reg        rst_q;
