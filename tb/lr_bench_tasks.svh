@@ -15,7 +15,8 @@
   // AHB transfers
 
   function automatic int ahb_push(bit [15:0] address, bit write, bit [31:0] wdata, bit [2:0] size = 3'd2,
-                                  bit [1:0] trans = HTRANS_NONSEQ, bit [2:0] burst = 3'd0, bit cancel = 0);
+                                  bit [1:0] trans = HTRANS_NONSEQ, bit [2:0] burst = 3'd0, bit cancel = 0,
+                                  bit select = 1);
     ahb_item_t item;
     item.id              = ahb_next_id++;
     item.address         = address;
@@ -24,6 +25,7 @@
     item.size            = size;
     item.trans           = trans;
     item.burst           = burst;
+    item.select          = select;
     item.cancel_on_error = cancel;
     ahb_queue.push_back(item);
     return item.id;
@@ -310,3 +312,141 @@
     foreach (regions[i]) if (regions[i] == region) return;
     regions.push_back(region);
   endfunction
+
+  // exactly timed samples
+
+  typedef struct {
+    longint    target;
+    int        lane;
+    bit [29:0] page;
+    bit        write;
+    int        first;
+    int        count;
+  } timed_t;
+
+  localparam int LANE_PAIR  = 2;
+  localparam int LANE_BURST = 3;
+  localparam int LANE_TWIN  = 4;
+  localparam int BURST_SPAN = 64;
+
+  bit        reserved[longint];
+  bit [29:0] burst_pages[$];
+
+  // Every offset must land on a quiet edge with no other reserved edge within eight cycles, because a
+  // sample reads the time up to five edges after it is taken and a pair or burst stalls its bank longer.
+  function automatic longint reserve(longint earliest, int offsets[$], int span = 1);
+    longint start = earliest;
+    forever begin
+      longint next = start;
+      foreach (offsets[i]) begin
+        for (longint c = start + offsets[i] - 8; c < start + offsets[i] + span + 8; c++)
+          if ((reserved.exists(c) || !quiet_at(c)) && c + 9 - offsets[i] > next) next = c + 9 - offsets[i];
+      end
+      if (next == start) break;
+      start = next;
+      if (start > earliest + 16 * EPOCH_CYCLES) begin
+        fail("no quiet edges for a timed sample");
+        break;
+      end
+    end
+    foreach (offsets[i])
+      for (longint c = start + offsets[i]; c < start + offsets[i] + span; c++) reserved[c] = 1;
+    return start;
+  endfunction
+
+  function automatic void add_timed(ref timed_t events[$], input longint target, int lane, bit [29:0] page,
+                                    int first = 0, int count = 0);
+    timed_t item;
+    item.target = target;
+    item.lane   = lane;
+    item.page   = page;
+    item.write  = $urandom;
+    item.first  = first;
+    item.count  = count;
+    events.push_back(item);
+  endfunction
+
+  // both lanes carry the pages of a burst in turn, lane 0 first, or each page on both lanes at once
+  task automatic run_timed(ref timed_t events[$]);
+    longint taken;
+    events.sort() with (item.target);
+    foreach (events[i]) begin
+      if (core_cycle >= events[i].target) begin
+        fail($sformatf("timed sample for %0d is late, core cycle %0d", events[i].target, core_cycle));
+        continue;
+      end
+      case (events[i].lane)
+        LANE_PAIR: begin
+          pair_at(events[i].page, events[i].write, events[i].page, !events[i].write, events[i].target);
+          if (last_accept_cycle[0] != events[i].target || last_accept_cycle[1] != events[i].target)
+            fail($sformatf("pair for %0d taken at %0d and %0d", events[i].target, last_accept_cycle[0],
+                           last_accept_cycle[1]));
+        end
+        LANE_BURST, LANE_TWIN: begin
+          core_wait_until(events[i].target - 1);
+          for (int k = 0; k < events[i].count; k++) begin
+            if (events[i].lane == LANE_TWIN) begin
+              push_sample(0, burst_pages[events[i].first + k], $urandom);
+              push_sample(1, burst_pages[events[i].first + k], $urandom);
+            end else begin
+              push_sample(k % 2, burst_pages[events[i].first + k], $urandom);
+            end
+          end
+          @(posedge core_clk);
+          if (last_accept_cycle[0] != events[i].target || last_accept_cycle[1] != events[i].target)
+            fail($sformatf("burst for %0d not taken at once", events[i].target));
+          wait_lanes_empty();
+          if (core_cycle > events[i].target + BURST_SPAN - 8)
+            fail($sformatf("burst for %0d took until %0d", events[i].target, core_cycle));
+        end
+        default: begin
+          sample_at(events[i].lane, events[i].page, events[i].write, events[i].target, taken);
+          if (taken != events[i].target)
+            fail($sformatf("timed sample for %0d taken at %0d", events[i].target, taken));
+        end
+      endcase
+    end
+    events.delete();
+    reserved.delete();
+  endtask
+
+  // an untracked sample in every epoch keeps a paused sweep from counting skips
+  function automatic void keep_active(ref timed_t events[$], input longint from_cycle, longint to_cycle);
+    int offsets[$] = '{0};
+    for (longint c = from_cycle; c < to_cycle; c += EPOCH_CYCLES / 2)
+      add_timed(events, reserve(c, offsets), $urandom % 2, untracked_page($urandom % NUM_REGIONS));
+  endfunction
+
+  // a page in a word of the bank that no earlier page of the test has used
+  function automatic bit [29:0] fresh_word_page(int region, int bank, ref bit used[NUM_SLOTS]);
+    bit [29:0] page;
+    bit [13:0] slot;
+    do page = make_page(region, $urandom, random_slot(bank));
+    while (used[slot_of(page) & 14'h3FFE] || used[slot_of(page) | 14'h0001]);
+    slot = slot_of(page);
+    used[slot & 14'h3FFE] = 1;
+    used[slot | 14'h0001] = 1;
+    return page;
+  endfunction
+
+  // histogram readout of every counter against the model, which must know each one exactly
+  task automatic check_all_counters();
+    int        ids[$];
+    int        status;
+    bit [31:0] data;
+    longint    expected;
+    csr_write(REG_HIST_INDEX, 0);
+    for (int base = 0; base < 2048; base += 64) begin
+      ids.delete();
+      for (int k = 0; k < 64; k++) ids.push_back(ahb_push(REG_HIST_DATA, 1'b0, '0));
+      foreach (ids[k]) begin
+        ahb_wait(ids[k], status, data);
+        if (!model.counter_exact(base + k, expected)) fail($sformatf("counter %0d is not known exactly", base + k));
+        else if (status != STATUS_OKAY || data != expected)
+          fail($sformatf("counter %0d (region %0d bin %0d) reads %0d (%s), expected %0d", base + k, (base + k) >> 5,
+                         (base + k) % 32, data, status_name(status), expected));
+      end
+    end
+    model.hist_index = 0;
+    csr_check(REG_HIST_INDEX);
+  endtask

@@ -40,6 +40,9 @@
     sample_slack = 96;
     build_pool(2048, 16, pool, regions, 1);
 
+    // budgets inside the spread of reuse intervals, so that reuse reports come from every bank
+    foreach (regions[i]) csr_write(REG_BUDGET + 4 * regions[i], 1536 + $urandom % 512);
+
     feeding = 1;
     fork
       feed_pool(pool);
@@ -121,6 +124,16 @@
     check_regions(regions);
     check_counters();
     check_cold_done();
+
+    // forced and back-to-back passes, then same-page pairs, from an empty table
+    core_reset_case(CORE_RESET_CYCLES);
+    regions.delete();
+    sweep_passes(regions);
+    same_page_pairs(regions);
+    wait_drained();
+    check_regions(regions);
+    check_counters();
+    check_cold_done();
   endtask
 
   // latency
@@ -172,6 +185,14 @@
     check_regions(regions);
     check_counters();
     check_cold_done();
+
+    // budgets at their edges, from an empty table
+    core_reset_case(CORE_RESET_CYCLES);
+    regions.delete();
+    exact_budgets(regions);
+    wait_drained();
+    check_regions(regions);
+    check_counters();
   endtask
 
   // forwarding
@@ -272,6 +293,13 @@
     core_wait(40);
     wait_drained();
     check_regions(regions);
+    check_counters();
+    check_cold_done();
+
+    // single clears and clear all in every histogram bank, from an empty histogram
+    core_reset_case(CORE_RESET_CYCLES);
+    regions.delete();
+    histogram_clears(regions);
     check_counters();
     check_cold_done();
   endtask
@@ -635,6 +663,7 @@
     for (int r = 0; r < NUM_REGIONS; r++) csr_check(REG_BUDGET + 4 * r);
     csr_read(REG_STATUS, data);
     if (data[7:0] != 8'b0000_0010) fail($sformatf("STATUS after start is 0x%02h", data[7:0]));
+    ahb_write_mix();
 
     // read back of every writable field
     for (int r = 0; r < NUM_REGIONS; r++) csr_write(REG_BUDGET + 4 * r, $urandom);
@@ -897,4 +926,481 @@
     check_regions(regions);
     check_counters();
     check_cold_done();
+  endtask
+
+  // budgets at their edges on both lanes in every bank, and bursts that fill a bank queue
+
+  task automatic exact_budgets(ref int regions[$]);
+    int        budget_values[5] = '{2730, 2731, 1365, 1366, 5};
+    int        low_bits[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    int        region[6];
+    bit        used[NUM_SLOTS];
+    timed_t    events[$];
+    int        offsets[$];
+    longint    start;
+    longint    job;
+    longint    last;
+    bit [29:0] page;
+    int        first;
+
+    // one histogram bank per budget, so that the hits of one burst never wait for a read slot
+    low_bits.shuffle();
+    for (int g = 0; g < 6; g++) begin
+      region[g] = {3'($urandom), low_bits[g][2:0]};
+      add_region(regions, region[g]);
+      if (g < 5) csr_write(REG_BUDGET + 4 * region[g], budget_values[g]);
+    end
+
+    // A paused sweep still ages each epoch but makes no idle report, so that no bank looks crowded
+    // and every reuse report is certain.
+    set_sweep(1'b0);
+    lone_sample(0, untracked_page($urandom % NUM_REGIONS), 1'b0);
+    core_wait_until(next_epoch_cycle + 100);
+    start = core_cycle + 20;
+    last  = start;
+
+    // lone samples: a hit at the budget and one past it, on each lane in every bank
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int g = 0; g < 4; g += 2) begin
+          for (int past = 0; past < 2; past++) begin
+            int interval = budget_values[g] + past;
+            page    = fresh_page(region[g], bank, used);
+            offsets = '{0, interval};
+            job     = reserve(start, offsets);
+            add_timed(events, job, $urandom % 2, page);
+            add_timed(events, job + interval, lane, page);
+            if (job + interval > last) last = job + interval;
+          end
+        end
+        page    = fresh_page(region[4], bank, used);
+        offsets = '{0, 4, 9, 15};
+        job     = reserve(start, offsets);
+        add_timed(events, job, 1 - lane, page);
+        foreach (offsets[k]) if (k > 0) add_timed(events, job + offsets[k], lane, page);
+      end
+    end
+
+    // Bursts of nine pairs to one bank, hit at the budget or one past it. One past it, only two pages of
+    // a burst carry the tighter budget and report, because a bank's cold buffer holds two reports.
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int g = 0; g < 4; g += 2) begin
+        for (int past = 0; past < 2; past++) begin
+          int interval = budget_values[g] + past;
+          first = burst_pages.size();
+          for (int k = 0; k < 18; k++)
+            burst_pages.push_back(fresh_word_page((past == 0 || k == 3 || k == 12) ? region[g] : region[g + 1], bank, used));
+          offsets = '{0, interval};
+          job     = reserve(start, offsets, BURST_SPAN);
+          foreach (offsets[k]) add_timed(events, job + offsets[k], LANE_BURST, '0, first, 18);
+          if (job + interval > last) last = job + interval;
+        end
+      end
+    end
+    // Nine pages installed in one bank come back on both lanes at once, nine cycles in a row. Lane 1
+    // takes lane 0's time wherever its request waits in the queue, so all nine count in bin 0.
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      first = burst_pages.size();
+      for (int k = 0; k < 9; k++) burst_pages.push_back(fresh_word_page(region[5], bank, used));
+      offsets = '{0, 300};
+      job     = reserve(start, offsets, BURST_SPAN);
+      add_timed(events, job, LANE_BURST, '0, first, 9);
+      add_timed(events, job + 300, LANE_TWIN, '0, first, 9);
+    end
+    keep_active(events, start, last);
+    run_timed(events);
+    burst_pages.delete();
+
+    core_wait(100);
+    check_cold_done();
+    set_sweep(1'b1);
+  endtask
+
+  // forced and back-to-back sweep passes
+
+  task automatic wait_epoch_offset(int offset);
+    longint target = next_epoch_cycle - EPOCH_CYCLES + offset;
+    if (target <= core_cycle) target += EPOCH_CYCLES;
+    core_wait_until(target);
+  endtask
+
+  // two pages in every bank, in the last quarter of the walk
+  function automatic void late_pages(ref bit [29:0] pages[$], ref bit used[NUM_SLOTS]);
+    pages.delete();
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int k = 0; k < 2; k++) begin
+        bit [29:0] page;
+        do page = make_page($urandom % NUM_REGIONS, $urandom, {bank[4:0], 2'b11, 7'($urandom)});
+        while (used[slot_of(page)]);
+        used[slot_of(page)] = 1;
+        pages.push_back(page);
+      end
+    end
+  endfunction
+
+  task automatic expect_idle(bit [29:0] pages[$], int count, string when);
+    foreach (pages[i])
+      if (model.count_observed(pages[i], CAUSE_IDLE) != count)
+        fail($sformatf("page 0x%08h reported idle %0d times %s, expected %0d", pages[i],
+                       model.count_observed(pages[i], CAUSE_IDLE), when, count));
+  endtask
+
+  task automatic sweep_passes(ref int regions[$]);
+    bit [29:0] pages[$];
+    bit [29:0] pool[$];
+    bit        used[NUM_SLOTS];
+    int        handle;
+    longint    edge_cycle;
+    longint    low_before;
+
+    // a forced pass in mid-epoch reports pages idle past a low threshold before the next epoch starts
+    set_threshold(100);
+    wait_epoch_offset(700);
+    late_pages(pages, used);
+    foreach (pages[i]) push_sample(i % 2, pages[i], 1'b0);
+    wait_lanes_empty();
+    wait_epoch_offset(1000);
+    expect_idle(pages, 0, "before the forced pass");
+    handle = model.open_window(core_cycle);
+    csr_write(REG_CONTROL, 32'h5);
+    wait_epoch_offset(1900);
+    model.close_window(handle, core_cycle);
+    check_cold_done(0);
+    expect_idle(pages, 1, "by the forced pass");
+
+    // A force written while the epoch's pass runs is ignored, and that pass still visits every word.
+    late_pages(pages, used);
+    foreach (pages[i]) push_sample(i % 2, pages[i], 1'b0);
+    wait_lanes_empty();
+    edge_cycle = next_epoch_cycle;
+    core_wait_until(edge_cycle + 8);
+    csr_write(REG_CONTROL, 32'h5);
+    core_wait_until(edge_cycle + 800);
+    expect_idle(pages, 1, "by the pass of the epoch with an ignored force");
+
+    // A pass forced right after the epoch's pass has ended ignores a second force and still visits
+    // every word.
+    edge_cycle = next_epoch_cycle;
+    core_wait_until(edge_cycle + 530);
+    late_pages(pages, used);
+    foreach (pages[i]) push_sample(i % 2, pages[i], 1'b0);
+    wait_lanes_empty();
+    core_wait_until(edge_cycle + 560);
+    handle = model.open_window(core_cycle);
+    csr_write(REG_CONTROL, 32'h5);
+    csr_write(REG_CONTROL, 32'h5);
+    core_wait_until(edge_cycle + 1800);
+    model.close_window(handle, core_cycle);
+    check_cold_done(0);
+    expect_idle(pages, 1, "by a forced pass with a second force ignored");
+
+    // A catch-up pass that runs across an epoch start is followed by that epoch's age pass.
+    set_sweep(1'b0);
+    late_pages(pages, used);
+    foreach (pages[i]) push_sample(i % 2, pages[i], 1'b0);
+    wait_lanes_empty();
+    edge_cycle = next_epoch_cycle + 2 * EPOCH_CYCLES;
+    core_wait_until(edge_cycle - 300);
+    expect_idle(pages, 0, "while the sweep is paused");
+    csr_write(REG_CONTROL, 32'h1);
+    core_wait_until(edge_cycle + 1000);
+    expect_idle(pages, 1, "by the age pass after a catch-up pass");
+
+    // a pass forced while paused takes every bank port in the second half of an epoch
+    set_sweep(1'b0);
+    sample_slack = 600;
+    build_pool(512, 4, pool, regions);
+    feeding = 1;
+    fork
+      feed_pool(pool);
+    join_none
+    core_wait_until(next_epoch_cycle + 1100);
+    low_before = ready_low_cycles;
+    core_wait(300);
+    if (ready_low_cycles - low_before > 30)
+      fail($sformatf("lanes stalled %0d of 300 cycles with no pass running", ready_low_cycles - low_before));
+    csr_write(REG_CONTROL, 32'h4);
+    low_before = ready_low_cycles;
+    core_wait(500);
+    $display("forced pass while paused: lanes stalled %0d of 500 cycles", ready_low_cycles - low_before);
+    if (ready_low_cycles - low_before < 200)
+      fail($sformatf("lanes stalled only %0d of 500 cycles after a pass was forced", ready_low_cycles - low_before));
+    feeding = 0;
+    wait_lanes_empty();
+    set_sweep(1'b1);
+    set_threshold(4095);
+  endtask
+
+  // the same page on both lanes in one cycle, in every bank, while passes run
+
+  task automatic zero_pairs(ref int regions[$], input bit urgent);
+    bit [29:0] pages[$];
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      pages.push_back(make_page($urandom % NUM_REGIONS, $urandom, random_slot(bank)));
+      add_region(regions, pages[bank][29:24]);
+      push_sample(bank % 2, pages[bank], 1'b0);
+    end
+    wait_lanes_empty();
+    core_wait(700);
+    csr_write(REG_CONTROL, {29'd0, 1'b1, 1'b0, model.sweep_enable});
+    for (int round = 0; round < 3; round++) begin
+      pages.shuffle();
+      foreach (pages[i]) begin
+        int gap = urgent ? 0 : $urandom % 8;
+        push_sample(0, pages[i], $urandom, gap);
+        push_sample(1, pages[i], $urandom, gap);
+        wait_lanes_empty();
+      end
+    end
+  endtask
+
+  task automatic same_page_pairs(ref int regions[$]);
+    int        status;
+    bit [31:0] unused;
+
+    // shift 0, a pass forced in the second half of an epoch is urgent from its start
+    sample_slack = 600;
+    wait_epoch_offset(1100);
+    zero_pairs(regions, 1'b1);
+    wait_epoch_offset(40);
+    zero_pairs(regions, 1'b0);
+
+    // a higher shift, where both lanes of a pair still share one time
+    ahb_access(REG_TIME_SHIFT, 1'b1, 32'd3, status, unused);
+    if (status != STATUS_OKAY) fail("TIME_SHIFT write failed");
+    shift_armed_value = 3;
+    shift_armed       = 1;
+    while (shift_armed) @(posedge core_clk);
+    wait_init();
+    zero_pairs(regions, 1'b0);
+    zero_pairs(regions, 1'b1);
+  endtask
+
+  // histogram clears against updates
+
+  // pages whose hits are timed exactly, so that every counter of the histogram is known
+  task automatic fill_counters(int regions[$], ref bit used[NUM_SLOTS]);
+    timed_t    events[$];
+    int        offsets[$];
+    longint    start = core_cycle + 20;
+    longint    job;
+    bit [29:0] page;
+    foreach (regions[i]) begin
+      page    = fresh_page(regions[i], $urandom % NUM_BANKS, used);
+      offsets = '{0, 20};
+      job     = reserve(start, offsets);
+      add_timed(events, job, $urandom % 2, page);
+      add_timed(events, job + 20, LANE_PAIR, page);
+
+      page    = fresh_page(regions[i], $urandom % NUM_BANKS, used);
+      offsets = '{0, 4200};
+      job     = reserve(start, offsets);
+      add_timed(events, job, $urandom % 2, page);
+      add_timed(events, job + 4200, $urandom % 2, page);
+
+      for (int k = 0; k < 2; k++) begin
+        int interval = 1 + $urandom % 2047;
+        page    = fresh_page(regions[i], $urandom % NUM_BANKS, used);
+        offsets = '{0, interval};
+        job     = reserve(start, offsets);
+        add_timed(events, job, $urandom % 2, page);
+        add_timed(events, job + interval, $urandom % 2, page);
+      end
+    end
+    run_timed(events);
+  endtask
+
+  task automatic histogram_clears(ref int regions[$]);
+    bit        used[NUM_SLOTS];
+    bit [29:0] pages[$];
+    int        ids[$];
+    int        status;
+    bit [31:0] data;
+    longint    value;
+    longint    start;
+    int        index;
+    timed_t    events[$];
+    int        offsets[$];
+
+    // two regions in every histogram bank, with complementary address bits
+    for (int k = 0; k < 8; k++) begin
+      add_region(regions, {k[2:0], k[2:0]});
+      add_region(regions, {~k[2:0], k[2:0]});
+    end
+    fill_counters(regions, used);
+    wait_drained();
+    check_all_counters();
+
+    // single clears step the index and clear nothing else, while updates to other counters of the
+    // same histogram banks are in flight
+    while (!quiet_at(core_cycle) || !quiet_at(core_cycle + 500)) @(posedge core_clk);
+    pages.delete();
+    for (int i = 0; i < 32; i++) begin
+      pages.push_back(fresh_page(regions[2 * (i % 8) + 1], $urandom % NUM_BANKS, used));
+      push_sample(i % 2, pages[i], 1'b0);
+    end
+    wait_lanes_empty();
+    core_wait(300);
+    foreach (pages[i]) push_sample(i % 2, pages[i], 1'b1, $urandom % 16);
+    for (int k = 0; k < 8; k++) begin
+      index = {regions[2 * k][5:0], 5'd31};
+      csr_write(REG_HIST_INDEX, index);
+      csr_write(REG_HIST_CLEAR, 32'h1);
+      csr_check(REG_HIST_INDEX);
+    end
+    wait_lanes_empty();
+    wait_drained();
+    check_all_counters();
+
+    // Clear all leaves the index alone, a read and a single clear issued right behind it see the
+    // cleared histogram, and hits taken after it are counted.
+    index = {regions[11][5:0], 5'd31};
+    csr_write(REG_HIST_INDEX, index);
+    ids.delete();
+    ids.push_back(ahb_push(REG_HIST_CLEAR, 1'b1, 32'h2));
+    ids.push_back(ahb_push(REG_HIST_INDEX, 1'b0, '0));
+    ids.push_back(ahb_push(REG_HIST_DATA, 1'b0, '0));
+    ids.push_back(ahb_push(REG_HIST_CLEAR, 1'b1, 32'h1));
+    ids.push_back(ahb_push(REG_HIST_INDEX, 1'b0, '0));
+    ahb_wait(ids[0], status, data);
+    if (status != STATUS_OKAY) fail($sformatf("clear all gave %s", status_name(status)));
+    model.write_register(REG_HIST_CLEAR, 32'h2);
+    pages.delete();
+    start = core_cycle + 10;
+    for (int k = 0; k < 8; k++) begin
+      longint job;
+      pages.push_back(fresh_page(regions[2 * k], k * 2, used));
+      offsets = '{0, 300};
+      job     = reserve(start, offsets);
+      add_timed(events, job, k % 2, pages[k]);
+      add_timed(events, job + 300, LANE_PAIR, pages[k]);
+    end
+    run_timed(events);
+    for (int i = 1; i < 5; i++) begin
+      ahb_wait(ids[i], status, data);
+      if (status != STATUS_OKAY) fail($sformatf("access %0d behind clear all gave %s", i, status_name(status)));
+      if (i == 1 && data != index) fail($sformatf("HIST_INDEX %0d after clear all, was %0d", data, index));
+      if (i == 2 && data != 0) fail($sformatf("counter %0d reads %0d right after clear all", index, data));
+      if (i == 4 && data != (index + 2) % 2048)
+        fail($sformatf("HIST_INDEX %0d after a read and a clear, expected %0d", data, (index + 2) % 2048));
+    end
+    model.hist_index = (index + 2) % 2048;
+    wait_lanes_empty();
+    wait_drained();
+    check_all_counters();
+
+    // both bits set clear all and leave the index
+    csr_write(REG_HIST_INDEX, 32'd77);
+    csr_write(REG_HIST_CLEAR, 32'h3);
+    csr_check(REG_HIST_INDEX);
+    fill_counters(regions, used);
+    wait_drained();
+    csr_write(REG_HIST_CLEAR, 32'h3);
+    check_all_counters();
+  endtask
+
+  // AHB write data under pipelined, interleaved and foreign transfers
+
+  typedef struct {
+    int        id;
+    bit [15:0] address;
+    bit        write;
+    bit [31:0] wdata;
+    bit        counted;
+  } issued_t;
+
+  function automatic bit [15:0] mix_address();
+    case ($urandom % 8)
+      0:       return REG_IDLE_THRESHOLD;
+      1:       return REG_HIST_INDEX;
+      default: return REG_BUDGET + 4 * ($urandom % NUM_REGIONS);
+    endcase
+  endfunction
+
+  // transfers that the slave must ignore: IDLE, BUSY inside a burst, or a transfer to another slave
+  function automatic void push_ignored(ref issued_t issued[$], input int kind);
+    issued_t item;
+    item.address = 16'($urandom) & 16'hFFFC;
+    item.write   = $urandom;
+    item.wdata   = $urandom;
+    item.counted = 0;
+    case (kind)
+      0:       item.id = ahb_push(item.address, item.write, item.wdata, 3'd2, HTRANS_IDLE, 3'd0, 0, $urandom);
+      1:       item.id = ahb_push(item.address, item.write, item.wdata, 3'd2, 2'b01, 3'd1);
+      default: item.id = ahb_push(item.address, item.write, item.wdata, 3'd2, HTRANS_NONSEQ, 3'd0, 0, 1'b0);
+    endcase
+    issued.push_back(item);
+  endfunction
+
+  function automatic void push_counted(ref issued_t issued[$], input bit [15:0] address, bit write,
+                                       bit [1:0] trans, bit [2:0] burst);
+    issued_t item;
+    item.address = address;
+    item.write   = write;
+    item.wdata   = $urandom;
+    item.counted = 1;
+    item.id      = ahb_push(address, write, item.wdata, 3'd2, trans, burst);
+    issued.push_back(item);
+  endfunction
+
+  task automatic ahb_write_mix();
+    issued_t   issued[$];
+    int        status;
+    bit [31:0] data;
+    bit [31:0] value;
+    bit [31:0] mask;
+
+    for (int batch = 0; batch < 16; batch++) begin
+      issued.delete();
+      for (int n = 0; n < 12; n++) begin
+        case ($urandom % 6)
+          0, 1: begin
+            // single writes and reads back to back, with their address and data phases overlapped
+            bit [15:0] address = mix_address();
+            push_counted(issued, address, 1'b1, HTRANS_NONSEQ, 3'd0);
+            if ($urandom % 2) push_counted(issued, mix_address(), 1'b1, HTRANS_NONSEQ, 3'd0);
+            if ($urandom % 2) push_counted(issued, address, 1'b0, HTRANS_NONSEQ, 3'd0);
+            if ($urandom % 2) push_counted(issued, mix_address(), 1'b1, HTRANS_NONSEQ, 3'd0);
+          end
+          2: begin
+            // a write right after a read
+            push_counted(issued, mix_address(), 1'b0, HTRANS_NONSEQ, 3'd0);
+            push_counted(issued, mix_address(), 1'b1, HTRANS_NONSEQ, 3'd0);
+          end
+          3, 4: begin
+            // INCR4 or INCR writes over the budget table, with BUSY beats between them
+            int        length = ($urandom % 2) ? 4 : 2 + $urandom % 6;
+            bit [2:0]  burst  = (length == 4) ? 3'd3 : 3'd1;
+            bit [15:0] base   = REG_BUDGET + 4 * ($urandom % (NUM_REGIONS - length));
+            for (int beat = 0; beat < length; beat++) begin
+              if (beat > 0 && $urandom % 3 == 0) push_ignored(issued, 1);
+              push_counted(issued, base + 4 * beat, 1'b1, beat == 0 ? HTRANS_NONSEQ : HTRANS_SEQ, burst);
+            end
+          end
+          default: push_ignored(issued, $urandom % 3);
+        endcase
+      end
+
+      // completions come in bus order, so the model follows them one by one
+      foreach (issued[i]) begin
+        ahb_wait(issued[i].id, status, data);
+        if (status != STATUS_OKAY) begin
+          fail($sformatf("mixed transfer %0d to 0x%04h gave %s", i, issued[i].address, status_name(status)));
+          continue;
+        end
+        if (!issued[i].counted) continue;
+        if (issued[i].write) model.write_register(issued[i].address, issued[i].wdata);
+        else begin
+          model.read_register(issued[i].address, value, mask);
+          if ((data & mask) != (value & mask))
+            fail($sformatf("read of 0x%04h in a mixed sequence gave 0x%08h, expected 0x%08h", issued[i].address,
+                           data, value));
+        end
+      end
+    end
+
+    for (int r = 0; r < NUM_REGIONS; r++) csr_check(REG_BUDGET + 4 * r);
+    csr_check(REG_IDLE_THRESHOLD);
+    csr_check(REG_HIST_INDEX);
+    csr_write(REG_IDLE_THRESHOLD, 4095);
   endtask

@@ -171,6 +171,7 @@ module tb_limestone_rip;
     bit [2:0]  size;
     bit [1:0]  trans;
     bit [2:0]  burst;
+    bit        select;
     bit        cancel_on_error;
   } ahb_item_t;
 
@@ -438,7 +439,7 @@ module tb_limestone_rip;
       ahb_address_valid = 1;
     end
     if (ahb_address_valid) begin
-      ahb_hsel   = 1'b1;
+      ahb_hsel   = ahb_address_item.select;
       ahb_haddr  = ahb_address_item.address;
       ahb_htrans = ahb_address_item.trans;
       ahb_hwrite = ahb_address_item.write;
@@ -550,7 +551,7 @@ module tb_limestone_rip;
       "workload":   limit_us = 400.0;
       "idle":       limit_us = 200.0;
       "latency":    limit_us = 200.0;
-      "forwarding": limit_us = 200.0;
+      "forwarding": limit_us = 400.0;
       "aging":      limit_us = 400.0;
       "cold":       limit_us = 400.0;
       "ahb":        limit_us = 200.0;
