@@ -437,7 +437,9 @@ completes with OKAY.
      - 1
      - clears all 2,048 counters (a walk of 256 cycles), HIST_INDEX is unchanged
 
-A HIST_CLEAR write with both bits set clears all counters and leaves HIST_INDEX unchanged.
+A HIST_CLEAR write with both bits set clears all counters and leaves HIST_INDEX unchanged. A write that
+clears all counters completes on AHB only when every histogram bank has finished its walk of 256
+words, so every update that reaches a histogram bank after the write completes is counted from 0.
 
 The histogram is read by writing HIST_INDEX once and reading HIST_DATA repeatedly, which returns
 the counters in index order. The index of a counter is {region[5:0], bin[4:0]}, so the 32 bins of
