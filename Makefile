@@ -32,15 +32,35 @@ ORFS = $(MAKE) --no-print-directory -C $(WORK_HOME) -f $(FLOW_HOME)/Makefile \
 
 PLACED_DEF = $(RESULTS_DIR)/3_place.def
 
-.PHONY: synth fresh floorplan place picture check check-bad clean
+.PHONY: synth fresh floorplan place cts route gds picture routed-picture check check-bad flow-check \
+        flow-check-bad clean
 
 synth: $(SYNTH_NETLIST)
 
-# The stock flow is told to take the netlist as given, so a newer netlist clears its stages here.
+# The stock flow is told to take the netlist as given, so a newer netlist clears its stages here. A stage
+# whose scripts are newer than its first database is cleared with every stage after it, so that make
+# restarts the flow there.
+STAGE_2_FILES = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl \
+                flow/routing.tcl $(SYNTH_SDC)
+STAGE_3_FILES = flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl
+STAGE_4_FILES = flow/cts.tcl flow/cts_repair.tcl flow/scan_order.tcl
+STAGE_5_FILES = flow/global_route.tcl flow/fill.tcl tools/trunk_layers.tcl
+STAGE_6_FILES = flow/final.tcl
+STAGE_2_FIRST = 2_1_floorplan.odb
+STAGE_3_FIRST = 3_1_place_gp_skip_io.odb
+STAGE_4_FIRST = 4_1_cts.odb
+STAGE_5_FIRST = 5_1_grt.odb
+STAGE_6_FIRST = 6_1_fill.odb
+
 fresh: synth
 	if [ -e $(RESULTS_DIR)/1_synth.odb ] && [ $(SYNTH_NETLIST) -nt $(RESULTS_DIR)/1_synth.odb ]; then \
 	  rm -f $(RESULTS_DIR)/1_synth.* $(RESULTS_DIR)/[2-6]_*; \
 	fi
+	$(foreach stage,2 3 4 5 6,\
+	if [ -e $(RESULTS_DIR)/$(STAGE_$(stage)_FIRST) ] && \
+	   [ -n "$$(find $(STAGE_$(stage)_FILES) -newer $(RESULTS_DIR)/$(STAGE_$(stage)_FIRST))" ]; then \
+	  rm -f $(RESULTS_DIR)/[$(stage)-6]_*; \
+	fi;)
 
 floorplan: fresh
 	$(ORFS) floorplan
@@ -52,11 +72,29 @@ place: fresh
 $(PLACED_DEF): $(RESULTS_DIR)/3_place.odb
 	DESIGN_DEF=$@ DESIGN_ODB=$< $(OPENROAD_EXE) -exit flow/write_def.tcl > $(LOG_DIR)/3_place_def.log
 
-# layout picture of the placed design
+cts: fresh
+	$(ORFS) cts
+
+# through detailed routing and fill
+route: fresh
+	$(ORFS) route
+
+# final database, DEF, netlist and the merged GDS
+FINAL_DEF = $(RESULTS_DIR)/6_final.def
+
+gds: fresh
+	$(ORFS) finish
+
+# layout pictures of the placed and the routed design
 picture: $(PLACED_DEF) flow/picture.tcl
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=runs/placed.png PICTURE_WIDTH=800 \
 	openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log
+
+routed-picture: gds
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=runs/routed.png PICTURE_WIDTH=800 \
+	PICTURE_ROUTES=1 openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/routed_picture.log
 
 check: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=flow/config.mk NUM_BANKS=$(NUM_BANKS) \
@@ -69,6 +107,27 @@ check-bad:
 	  $(OPENROAD_EXE) -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_bad.log
 	grep -q '^FAIL outline' $(LOG_DIR)/check_bad.log
 	grep -q '^FAIL pins' $(LOG_DIR)/check_bad.log
+
+# CI check of the routed database, with the pending list as sign-off reads it
+ROUTED_ODB  = $(RESULTS_DIR)/5_route.odb
+FLOW_CHECK  = FLOW_CHECK_SDC=$(SYNTH_SDC) FLOW_CHECK_WORK=$(REPORTS_DIR) FLOW_HOME=$(FLOW_HOME) \
+              $(OPENROAD_EXE) -exit flow/check_flow.tcl
+
+flow-check: route
+	FLOW_CHECK_DESIGN=$(ROUTED_ODB) FLOW_CHECK_PENDING=signoff/pending $(FLOW_CHECK) > $(LOG_DIR)/flow_check.log 2>&1 || \
+	  { grep -E '^(PASS|FAIL|PENDING)' $(LOG_DIR)/flow_check.log; exit 1; }
+	grep -E '^(PASS|FAIL|PENDING)' $(LOG_DIR)/flow_check.log
+
+# a small layout with an unplaced macro off the core, bare supply pins, no wires, an unconstrained
+# output and a constraint on a missing register must fail those checks
+flow-check-bad:
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	! FLOW_CHECK_DESIGN=tests/cases/flow_bad.def FLOW_CHECK_SDC=tests/cases/flow_bad.sdc \
+	  FLOW_CHECK_PENDING=/dev/null FLOW_CHECK_WORK=$(REPORTS_DIR) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD_EXE) -exit flow/check_flow.tcl > $(LOG_DIR)/flow_check_bad.log 2>&1
+	for item in sdc_matches unconstrained macros supply unrouted; do \
+	  grep -q "^FAIL flow_$$item" $(LOG_DIR)/flow_check_bad.log || exit 1; \
+	done
 
 clean:
 	rm -rf $(WORK_HOME)

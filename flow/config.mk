@@ -50,7 +50,23 @@ export PLACE_DENSITY      = 0.62
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# clock tree
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 5
+
 # routing layers
+# The clock layers carry the trunks, every clock net above the last gate of its branch.
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER     = M7
+export FASTROUTE_TCL         = $(PROJECT_DIR)/flow/routing.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/global_route.tcl
+
+# fill
+# Rows are filled ahead of detailed routing, so that the router sees the decap cells' metal.
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/fill.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl

@@ -89,10 +89,14 @@ proc place_at {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
+# Macros snap to the M4 tracks of their pins, which can lift them by part of a pitch, so the top row
+# starts one M4 pitch below the core edge.
+set m4_pitch [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
+set top [expr {$core_uy - $bank_height - $m4_pitch}]
+
 # bank field
 # Bank b sits in column b / rows, row b % rows counted from the north. The left column of each pair is
 # mirrored so that both columns' pins face the channel between them.
-set top [expr {$core_uy - $bank_height}]
 set x [expr {$core_lx + $west_weight * $unit}]
 for {set pair 0} {$pair < $pairs} {incr pair} {
   set left [expr {2 * $pair}]

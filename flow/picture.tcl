@@ -17,11 +17,15 @@ proc draw_picture {} {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  gui::set_heatmap Placement rebuild
-  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  if {[info exists ::env(PICTURE_ROUTES)]} {
+    gui::set_display_controls "Instances/Physical/*" visible false
+  } else {
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_heatmap Placement rebuild
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+  }
   gui::fit
   save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
 }

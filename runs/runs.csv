@@ -7,3 +7,17 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,notes
 6,0970973+,place,0.0373,0.000,-0.0140,,,17066,105073,core sized for 1.20 placed cell growth; die 291.6 x 194.4 um; utilization 61.4%; hold at FF on ideal clocks
 7,fa81fb7+,place,0.0431,0.000,-0.0149,,,16773,102935,core_rst_n beside core_clk; RTL as committed; utilization 60.9%; SLVT 3.6%; -0.1758 ns before the setup repair; hold at FF on ideal clocks
 8,87e94f4+,place,0.0412,0.000,-0.0122,,,16807,103826,RTL as committed; utilization 61.0%; SLVT 3.5%; -0.0863 ns before the setup repair; hold at FF on ideal clocks
+9,601c401,place,0.0340,0.000,,,,,,clean-clone CI run of make ci; RTL with the placement path fixes; -0.0717 ns before the setup repair; utilization 61.2%; die 292.84 x 195.21 um; 1476 clock gates; chains 15 x 1693-1694 and 71
+10,36a88c6+,cts,0.0038,0.000,0.0050,,,,,first tree; SRAM clock pins on tree nets chosen by slack; 14707 hold buffers; repair step's own reading
+11,36a88c6+,cts,0.0025,0.000,0.0050,,,,,own clock buffer per SRAM; scan chains reordered by clock leaf; 1657 hold buffers; repair step's own reading
+12,36a88c6+,route,,,,0,0,,,first routed database; VSS mesh cut off from the rails; top macro row 6 nm above the core; slacks not read
+13,91472f1+,route,,,,0,0,,,M8 spacing changed; VDD mesh cut off instead; final report stopped
+14,91472f1+,gds,0.0048,0.000,0.0020,0,0,17660,114806,first GDS; grid fixed; BUFx6f beside the SRAM pin; 2571 hold buffers; equivalence proved; SRAM clock slew 62 ps
+15,91472f1+,gds,0.0128,0.000,-0.0001,0,0,17730,115347,BUFx12f beside the pin; slew judged at buffer and macro; 3575 hold buffers; 6 clock pins over 50 ps
+16,91472f1+,gds,0.0064,0.000,0.0035,0,0,18079,119725,SRAM buffer beside the tap; 7930 hold buffers; 1 clock pin over 50 ps
+17,91472f1+,gds,0.0043,0.000,0.0044,0,0,17894,117604,SRAM buffer halfway; 5425 hold buffers; no clock pin over 50 ps
+18,91472f1+,gds,0.0089,0.000,0.0041,0,0,17852,117284,buffer beside the pin; 35 ps slew limit on placed wires; 4681 hold buffers; 5 clock pins over 50 ps
+19,91472f1+,gds,0.0067,0.000,0.0038,0,0,17806,116615,buffer three quarters of the way; 4016 hold buffers; 4 clock pins over 50 ps
+20,601c401+,gds,0.0130,0.000,0.0039,0,0,18375,121445,RTL with registered copies; buffer 20 um from the tap at most; 7976 hold buffers; 3 clock pins over 50 ps
+21,601c401+,gds,0.0173,0.000,0.0030,0,0,18007,116949,buffer beside the pin; 3233 hold buffers; 7 clock pins over 50 ps; trunk share 75.4%; equivalence proved
+22,601c401+,gds,0.0079,0.000,0.0039,0,0,17988,116692,trunk nets above gates on M5-M7; trunk share 98.8%; 3115 hold buffers; 6 clock pins over 50 ps; equivalence proved

@@ -1,0 +1,6 @@
+source $::env(FASTROUTE_TCL)
+
+# nets above a clock gate, by the router's own command
+if {[info exists ::env(TRUNK_LAYER_HOOK)] && [llength [info commands set_net_routing]]} {
+  source $::env(TRUNK_LAYER_HOOK)
+}
