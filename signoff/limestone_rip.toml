@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/results/asap7/limestone_rip/base/1_2_yosys.v"
-def = "build/flow/results/asap7/limestone_rip/base/3_place.def"
+def = "build/flow/results/asap7/limestone_rip/base/6_final.def"
+gds = "build/flow/results/asap7/limestone_rip/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -31,3 +32,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into 16 chains after the floorplan"
+
+[power]
+workload = "test=workload,seed=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
