@@ -11,7 +11,7 @@ docs:
 	for file in $(DOCS); do python3 -m docutils --halt=warning $$file /dev/null || exit 1; done
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
@@ -151,3 +151,11 @@ slvt-share-bad:
 	! python3 checks/vt_share.py --limit-pct $(SLVT_LIMIT_PCT) tests/cases/slvt_bad.v \
 	  > $(CHECK_DIR)/slvt_share_bad.log
 	grep -q '^FAIL slvt_share: 50.00% of cells are SLVT' $(CHECK_DIR)/slvt_share_bad.log
+
+# the whole sign-off: the command's checks, then the project's own scripts
+.PHONY: signoff
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	$(MAKE) -k own-checks own-checks-bad xcheck xcheck-bad || status=1; \
+	exit $$status

@@ -37,3 +37,29 @@ reason = "scan flops are swapped and stitched into 16 chains after the floorplan
 workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave treats every burst as single transfers and ignores protection, tells NONSEQ from SEQ by no rule, and no register is wider than 12 bits"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request_q", "u_csr_core.ack_q"]
+reason = "request and acknowledge levels of the four-phase configuration handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb_slave.reset_q", "u_clock_control.rst_core_q"]
+modes = ["func"]
+reason = "each domain's registered reset is synchronized into the other domain, where it clears that side's half of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.address_q", "u_ahb_slave.write_q", "u_ahb_slave.wdata_q"]
+reason = "request fields held while the request level is high; the core takes them after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_core.rdata_q", "u_csr_core.error_q"]
+reason = "response held while the acknowledge level is high; the slave takes it after its synchronized acknowledge"
