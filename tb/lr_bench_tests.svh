@@ -1109,6 +1109,13 @@
     // a pass forced while paused takes every bank port in the second half of an epoch
     set_sweep(1'b0);
     sample_slack = 600;
+    // regions in distinct histogram banks, so that no histogram bank limits the lanes
+    while (regions.size() < 4) begin
+      int region = $urandom % NUM_REGIONS;
+      bit clash  = 0;
+      foreach (regions[i]) if (regions[i] % 8 == region % 8) clash = 1;
+      if (!clash) add_region(regions, region);
+    end
     build_pool(512, 4, pool, regions);
     feeding = 1;
     fork
