@@ -707,6 +707,14 @@ edge 0 with no gated clock edge needed. The cold gate stays open while ``cold_va
 Idle means no samples, the sweep paused and the time running. All gates are then closed and only
 the free-running branches and leakage remain.
 
+The SRAM clock pins are not leaves of the tree builder's macro tree, which would balance them apart
+from the registers that launch into them. They are taken off their nets before the tree is built.
+After the tree each SRAM gets a clock buffer of its own beside its clock pin, whose input taps a net
+of the SRAM's own gated clock at the depth that best serves the 50 ps hold into the macro, setup out
+of the macro and setup into it. The macro then receives its clock ahead of its launching registers,
+and its hold is met by arrival with about 3,100 hold buffers for the whole block (run 22) instead of
+about 14,700 (run 10).
+
 Resets
 ======
 
@@ -1006,6 +1014,9 @@ and the stitching connects the scan ports. In the RTL these ports are placeholde
 ``scan_in`` unused and ``scan_out`` tied to 0. SDFH has only a QN output, so each flop holds the
 complement of the one before it, and a bit leaves a chain of n flops inverted when n is odd. The
 chain lengths of each build are given in its placement record.
+After the clock tree each chain is reordered by clock leaf, keeping its flops, its two ends and the
+order of each synchronizer's two stages, so that neighbours in a chain share a gated branch and the
+shift paths meet hold without the full skew between branches.
 
 Clock gates, those inferred by synthesis included, are transparent while ``scan_en`` is high, and
 the SRAM chip enables are held low. Shift runs at 100 MHz on both clocks.
