@@ -52,5 +52,19 @@ at the slow corner, where cell leakage dominates the idle figure.
    cell_power_mw slow idle 1.998
    idle_ratio_pct slow 18.92 (limit 15)
 
-Gate-level simulation, mutants, routing, macros, power, IR drop, DRC, goals, faults and the record
-were still running when this record was written, and their results are not recorded here.
+Later in the same run macros, power, ir (1.22% and 1.06% static drop, an estimate because the SRAM
+power is the limits' figure) and routing passed. Gate-level simulation failed in all 18 items: from
+random and all-ones starts the netlists put out a cold record of all ones after reset, and under the
+resets runs a cold_region unlike its page, so a register on the cold output path is left unset by the
+reset. RTL simulation starts from zeros and hides it. The cause was not found in this session.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  gatesim      0 of 18 items passed
+           fail final/test=workload,seed=1: fails from ones: ... unexpected cold report
+           page 0x3fffffff cause 1 write 1 epoch 3
+
+Mutants, DRC, goals, faults and the record were still running when this record was written, and
+their results are not recorded here.
