@@ -481,6 +481,10 @@ which it is sampled high again. ``core_rst_n`` must be low for at least 24 core 
    * - core reset, cold output
      - ``cold_valid`` is low at edge R0+1 and later. A record taken at R0 or before is a valid
        record. The cold queue is empty after the reset.
+   * - power-on reset
+     - Before R0 of the first core reset after power-up, all outputs are undefined, so a
+       handshake that appears to complete at that R0 carries no record and is ignored. From
+       R0+1 on the rows above apply.
    * - core reset, AHB
      - ID is answered normally throughout. An access outstanding at R0 completes with ERROR, or
        with OKAY if the core had performed it just before R0, in which case the reset undoes it.

@@ -56,6 +56,7 @@ module limestone_rip #(
   wire [NUM_PAIRS-1:0]   pair_clk;
   wire                   hist_clk;
   wire                   cold_clk;
+  wire                   cold_enable;
   wire                   config_clk;
 
   // lanes
@@ -201,6 +202,7 @@ module limestone_rip #(
     .pair_clk      (pair_clk),
     .hist_clk      (hist_clk),
     .cold_clk      (cold_clk),
+    .cold_enable   (cold_enable),
     .config_clk    (config_clk),
     .lane_accept   (lane_accept),
     .capture_valid (capture_valid),
@@ -473,6 +475,8 @@ module limestone_rip #(
 
   lr_cold_queue u_cold_queue (
     .clk        (cold_clk),
+    .free_clk   (core_clk),
+    .cold_enable(cold_enable),
     .rst        (rst_core),
     .reset_now  (reset_now),
     .scan_en    (scan_en),

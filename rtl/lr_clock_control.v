@@ -13,6 +13,7 @@ module lr_clock_control #(
   output wire [NUM_PAIRS-1:0]   pair_clk,
   output wire                   hist_clk,
   output wire                   cold_clk,
+  output wire                   cold_enable,
   output wire                   config_clk,
 
   input  wire [1:0]             lane_accept,
@@ -130,6 +131,7 @@ module lr_clock_control #(
     .gated_clk  (config_clk)
   );
 
-  assign rst_core = rst_core_q;
+  assign rst_core    = rst_core_q;
+  assign cold_enable = cold_enable_q;
 
 endmodule

@@ -1,5 +1,7 @@
 module lr_cold_queue (
   input  wire        clk,
+  input  wire        free_clk,
+  input  wire        cold_enable,
   input  wire        rst,
   input  wire        reset_now,
   input  wire        scan_en,
@@ -87,11 +89,14 @@ module lr_cold_queue (
   wire [33:0] head_moved = fill_pop[0] ? arriving : slot_record[1];
   wire [33:0] head_next  = pop ? head_moved : arriving;
 
-  // the raw reset empties the output at the first edge that samples it, ahead of the reset tree
-  always @(posedge clk) begin
+  // The raw reset empties the output at the first edge that samples it, ahead of the reset tree.
+  // The valid bits run on the free clock, since at power-up the cold gate and its enable hold
+  // arbitrary values and may pass no edge until the reset has reached the enable register.
+  // cold_enable is the gate's own enable, so the bits change exactly at the gated edges.
+  always @(posedge free_clk) begin
     if (rst_local | reset_now)
       slot_valid <= 3'd0;
-    else
+    else if (cold_enable)
       slot_valid <= pop ? (kept_pop | fill_pop) : (slot_valid | fill_hold);
   end
 

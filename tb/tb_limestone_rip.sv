@@ -128,6 +128,7 @@ module tb_limestone_rip;
   bit     core_reset_level;
   bit     core_reset_request;
   bit     core_in_reset;
+  bit     released_once;
   longint reset_edges;
   int     sample_slack;
   bit     lanes_were_ready[2];
@@ -256,7 +257,8 @@ module tb_limestone_rip;
         fail($sformatf("a lane is ready at edge %0d of the core reset", reset_edges - 1));
       if (reset_edges >= 2 && sampled_cold_valid)
         fail($sformatf("cold_valid is high at edge %0d of the core reset", reset_edges - 1));
-      if (cold_fire) begin
+      // before R0 of the power-on reset the outputs are undefined (interface, Resets at the ports)
+      if (cold_fire && released_once) begin
         cold_seen++;
         model.observe_report(sampled_cold[39:10], sampled_cold[9:4], sampled_cold[3], sampled_cold[2],
                              sampled_cold[1:0], 1'b1, core_cycle);
@@ -279,6 +281,7 @@ module tb_limestone_rip;
     end
 
     if (release_cycle < 0) begin
+      released_once    = 1;
       release_cycle    = core_cycle;
       reset_edges      = 0;
       next_epoch_cycle = release_cycle + EPOCH_CYCLES;
@@ -479,6 +482,7 @@ module tb_limestone_rip;
   initial begin : run
     bench_errors       = 0;
     started            = 0;
+    released_once      = 0;
     core_cycle         = 0;
     fab_cycle          = 0;
     release_cycle      = -1;
