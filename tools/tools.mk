@@ -17,7 +17,7 @@ SYNTH_LEFS    = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
 SYNTH_EFFORT ?= medium
 SYNTH_HINTS   = $(RESULTS_DIR)/1_2_hints
 
-$(SYNTH_NETLIST): $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl
+$(SYNTH_NETLIST): $(SYNTH_INPUTS)
 	mkdir -p $(dir $@) $(REPORTS_DIR) $(LOG_DIR)
 	DESIGN_NAME=$(DESIGN) NUM_BANKS=$(NUM_BANKS) SYNTH_RTL="$(abspath $(SYNTH_RTL))" \
 	SYNTH_SDC=$(abspath $(SYNTH_SDC)) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
@@ -34,10 +34,10 @@ FOUR_STATE_SIM = poppy sim --cache $(WORK_HOME)/four_state_cache
 CHECK_SIM    = $(FOUR_STATE_SIM) -nospecify --threads $(THREADS) --build-threads $(THREADS)
 CHECK_ROUTER = $(LAYPNR) -threads $(THREADS) -exit
 
-# equivalence of the routed netlist with the RTL
+# equivalence of the final netlist with the RTL
 EQUIV           = eqcheck
 EQUIV_DIR       = $(WORK_HOME)/equiv
-EQUIV_NETLIST   = $(RESULTS_DIR)/5_route.v
+EQUIV_NETLIST   = $(RESULTS_DIR)/6_final_equiv.v
 EQUIV_BUDGET_S ?= 3600
 EQUIV_LIBS      = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz \
                     INVBUF_$(vt)VT_SS_nldm_220122.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz \
@@ -46,8 +46,8 @@ EQUIV_LIBS      = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.
 EQUIV_REF_LIBS  = $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(MACRO_LIBS)
 comma := ,
 
-$(EQUIV_NETLIST): $(RESULTS_DIR)/5_route.odb flow/write_netlist.tcl
-	DESIGN_ODB=$< DESIGN_NETLIST=$@ $(LAYPNR) -exit flow/write_netlist.tcl > $(LOG_DIR)/5_route_netlist.log
+$(EQUIV_NETLIST): $(RESULTS_DIR)/6_final.odb flow/write_netlist.tcl
+	DESIGN_ODB=$< DESIGN_NETLIST=$@ $(LAYPNR) -exit flow/write_netlist.tcl > $(LOG_DIR)/6_final_netlist.log
 
 # The checker refuses inputs in its working folder and paths through links, so the reference, the
 # netlist without its scan outputs and a copy of the synthesis hints go into a folder below it. The RTL
