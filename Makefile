@@ -37,30 +37,39 @@ PLACED_DEF = $(RESULTS_DIR)/3_place.def
 
 synth: $(SYNTH_NETLIST)
 
-# The stock flow is told to take the netlist as given, so a newer netlist clears its stages here. A stage
-# whose scripts are newer than its first database is cleared with every stage after it, so that make
-# restarts the flow there.
+# Stages are redone when the content of their inputs changes, not their dates. Each stage keeps the
+# checksums of its inputs beside its databases, and a stage whose checksums differ is cleared with every
+# stage after it, so that make restarts the flow there. The netlist counts as the input of stage 1.
+STAGE_1_FILES = $(SYNTH_NETLIST)
 STAGE_2_FILES = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl \
                 flow/routing.tcl $(SYNTH_SDC)
 STAGE_3_FILES = flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl
 STAGE_4_FILES = flow/cts.tcl flow/cts_repair.tcl flow/scan_order.tcl
 STAGE_5_FILES = flow/global_route.tcl flow/fill.tcl tools/trunk_layers.tcl
-STAGE_6_FILES = flow/final.tcl
-STAGE_2_FIRST = 2_1_floorplan.odb
-STAGE_3_FIRST = 3_1_place_gp_skip_io.odb
-STAGE_4_FIRST = 4_1_cts.odb
-STAGE_5_FIRST = 5_1_grt.odb
-STAGE_6_FIRST = 6_1_fill.odb
+STAGE_6_FILES = flow/final.tcl flow/leakage_recovery.tcl
+STAGE_1_CLEAR = 1_synth.* [2-6]_*
+$(foreach stage,2 3 4 5 6,$(eval STAGE_$(stage)_CLEAR = [$(stage)-6]_*))
+
+# synthesis inputs, rewritten only when their content changes
+SYNTH_INPUTS = $(RESULTS_DIR)/1_2_yosys.inputs
+
+$(SYNTH_INPUTS): FORCE
+	mkdir -p $(dir $@)
+	sha1sum $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+.PHONY: FORCE
+FORCE:
 
 fresh: synth
-	if [ -e $(RESULTS_DIR)/1_synth.odb ] && [ $(SYNTH_NETLIST) -nt $(RESULTS_DIR)/1_synth.odb ]; then \
-	  rm -f $(RESULTS_DIR)/1_synth.* $(RESULTS_DIR)/[2-6]_*; \
-	fi
-	$(foreach stage,2 3 4 5 6,\
-	if [ -e $(RESULTS_DIR)/$(STAGE_$(stage)_FIRST) ] && \
-	   [ -n "$$(find $(STAGE_$(stage)_FILES) -newer $(RESULTS_DIR)/$(STAGE_$(stage)_FIRST))" ]; then \
-	  rm -f $(RESULTS_DIR)/[$(stage)-6]_*; \
-	fi;)
+	$(foreach stage,1 2 3 4 5 6,\
+	sha1sum $(STAGE_$(stage)_FILES) > $(RESULTS_DIR)/stage_$(stage).inputs.new; \
+	if ! cmp -s $(RESULTS_DIR)/stage_$(stage).inputs.new $(RESULTS_DIR)/stage_$(stage).inputs; then \
+	  cd $(RESULTS_DIR) && rm -f $(STAGE_$(stage)_CLEAR) && cd $(CURDIR); \
+	  mv $(RESULTS_DIR)/stage_$(stage).inputs.new $(RESULTS_DIR)/stage_$(stage).inputs; \
+	fi; \
+	rm -f $(RESULTS_DIR)/stage_$(stage).inputs.new;)
 
 floorplan: fresh
 	$(ORFS) floorplan
@@ -108,12 +117,12 @@ check-bad:
 	grep -q '^FAIL outline' $(LOG_DIR)/check_bad.log
 	grep -q '^FAIL pins' $(LOG_DIR)/check_bad.log
 
-# CI check of the routed database, with the pending list as sign-off reads it
-ROUTED_ODB  = $(RESULTS_DIR)/5_route.odb
+# CI check of the final database (routed, with leakage recovery), with the pending list as sign-off reads it
+ROUTED_ODB  = $(RESULTS_DIR)/6_final.odb
 FLOW_CHECK  = FLOW_CHECK_SDC=$(SYNTH_SDC) FLOW_CHECK_WORK=$(REPORTS_DIR) FLOW_HOME=$(FLOW_HOME) \
               $(OPENROAD_EXE) -exit flow/check_flow.tcl
 
-flow-check: route
+flow-check: gds
 	FLOW_CHECK_DESIGN=$(ROUTED_ODB) FLOW_CHECK_PENDING=signoff/pending $(FLOW_CHECK) > $(LOG_DIR)/flow_check.log 2>&1 || \
 	  { grep -E '^(PASS|FAIL|PENDING)' $(LOG_DIR)/flow_check.log; exit 1; }
 	grep -E '^(PASS|FAIL|PENDING)' $(LOG_DIR)/flow_check.log

@@ -21,3 +21,7 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 utl::report "cts: [llength $::sram_clocks] SRAM clock pins taken off their nets"
+
+# The tree builder's leaf buffers came within 0.3 ps of the 50 ps limit once routed (run 22), so the
+# tree and its net repair aim at 40 ps on estimated wires.
+set_max_transition 40 -clock_path [all_clocks]

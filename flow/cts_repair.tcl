@@ -150,6 +150,29 @@ foreach sram $srams {
 hang_srams $srams 0
 utl::report "cts: SRAM clock buffers hung at tap depths [lsort -stride 2 -integer $chosen], of $deepest depths"
 
+# A buffer more than 45 um of wire from its tap's driver saw 51 to 59 ps at its input once routed
+# (run 22). Those buffers move halfway to the driver, which splits the wire between the two slews.
+set far_limit [expr {45 * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach sram $srams {
+  lassign $sram inst input nets
+  set net [lindex $nets 0]
+  set pin [$inst findITerm clk]
+  if {[distance $net $pin] <= $far_limit} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getBBox]
+  set buffer [$input getInst]
+  lassign [$buffer getLocation] x y
+  $buffer setLocation [expr {($x + [$driver xCenter]) / 2}] [expr {($y + [$driver yCenter]) / 2}]
+  incr moved
+}
+if {$moved} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+utl::report "cts: $moved SRAM clock buffers moved halfway to a far tap"
+
 source [file join [file dirname [info script]] scan_order.tcl]
 
 # setup and hold repair
