@@ -21,3 +21,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,notes
 20,601c401+,gds,0.0130,0.000,0.0039,0,0,18375,121445,RTL with registered copies; buffer 20 um from the tap at most; 7976 hold buffers; 3 clock pins over 50 ps
 21,601c401+,gds,0.0173,0.000,0.0030,0,0,18007,116949,buffer beside the pin; 3233 hold buffers; 7 clock pins over 50 ps; trunk share 75.4%; equivalence proved
 22,601c401+,gds,0.0079,0.000,0.0039,0,0,17988,116692,trunk nets above gates on M5-M7; trunk share 98.8%; 3115 hold buffers; 6 clock pins over 50 ps; equivalence proved
+23,e030666,gds,0.0044,0.000,0.0069,0,0,18144,117281,RTL d2d9ad1 (cold valid bits on the free clock); SRAM clock buffers over 45 um from the tap moved halfway; leakage recovery to RVT on 100780 cells; worst clock edge 46.2 ps; idle ratio 10.51% at SS; equivalence proved
