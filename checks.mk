@@ -154,7 +154,13 @@ slvt-share-bad:
 
 # the whole sign-off: the command's checks, then the project's own scripts
 .PHONY: signoff
-signoff: gds
+# the routed database ahead of the leakage recovery, which the frozen check compares the final layout with
+RECOVERY_START = $(RESULTS_DIR)/6_1_fill.def
+
+$(RECOVERY_START): $(RESULTS_DIR)/6_1_fill.odb
+	DESIGN_DEF=$@ DESIGN_ODB=$< $(OPENROAD_EXE) -exit flow/write_def.tcl > $(LOG_DIR)/6_1_fill_def.log
+
+signoff: gds $(RECOVERY_START)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
 	$(MAKE) -k own-checks own-checks-bad xcheck xcheck-bad || status=1; \

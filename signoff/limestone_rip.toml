@@ -33,6 +33,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into 16 chains after the floorplan"
 
+[frozen]
+start = "build/flow/results/asap7/limestone_rip/base/6_1_fill.def"
+keep = ["ports", "logic", "placement", "clock_tree", "pins", "outline"]
+reason = "leakage recovery after routing swaps threshold flavours of the same footprint and nothing else"
+
 [power]
 workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
