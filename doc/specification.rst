@@ -700,7 +700,10 @@ enable to ``scan_en``. The inferred gates change no behaviour at the ports.
 
 The free-running branches are the lane capture, valid and ready registers (about 70 flops), the
 time base, the sweep controller, the top-level enable flops, the reset registers and the
-synchronizers. The field gate opens for edge 1 from the lane valid captured at edge 0, which is why
+synchronizers. The three valid bits of the cold queue's output slots also run free, with the cold
+gate's enable as their load enable. At power-up the cold gate and its enable register hold arbitrary
+values and may pass no edge until the reset tree forces the enable on, so the raw port reset could
+not otherwise clear ``cold_valid`` at the first edge. The field gate opens for edge 1 from the lane valid captured at edge 0, which is why
 the capture registers run free. A sample that arrives after a long idle period is captured at
 edge 0 with no gated clock edge needed. The cold gate stays open while ``cold_valid`` is high.
 
@@ -711,7 +714,8 @@ The SRAM clock pins are not leaves of the tree builder's macro tree, which would
 from the registers that launch into them. They are taken off their nets before the tree is built.
 After the tree each SRAM gets a clock buffer of its own beside its clock pin, whose input taps a net
 of the SRAM's own gated clock at the depth that best serves the 50 ps hold into the macro, setup out
-of the macro and setup into it. The macro then receives its clock ahead of its launching registers,
+of the macro and setup into it. A buffer more than 45 um of wire from its tap's driver is then placed
+halfway to that driver, which keeps both clock edges under 50 ps. The macro then receives its clock ahead of its launching registers,
 and its hold is met by arrival with about 3,100 hold buffers for the whole block (run 22) instead of
 about 14,700 (run 10).
 
@@ -997,8 +1001,11 @@ west edge for that reason. Timed in func, ``scan_en`` would have to reach all sc
 gates and SRAM enables across the die within a 435 ps budget, so it is held at 0 by case analysis
 there and timed in shift only.
 
-LVT is the main library (flops and clock tree). SLVT is limited to 25% of cells, and RVT serves
-leakage recovery. Placed timing at SS, with scan flops, gates, derates and uncertainty, must be
+LVT is the library of synthesis, the clock tree and repair, and SLVT is limited to 25% of cells.
+Leakage recovery after routing moves every data cell with setup slack to spare to the next slower
+flavour of the same footprint (SLVT to LVT, LVT to RVT), keeping 8 ps of setup slack and output
+edges under 55 ps. Clock-tree cells keep their flavour. Cell leakage made up 94.6% of the idle
+standard-cell power at SS before this step (run 22), so the idle ratio at SS depends on it. Placed timing at SS, with scan flops, gates, derates and uncertainty, must be
 within 5% of the period (43 ps) before routing starts.
 
 Scan
