@@ -64,7 +64,8 @@
       "+test=cold +seed=6",
       "+test=ahb +seed=7",
       "+test=resets +seed=8",
-      "+test=resets +seed=9"
+      "+test=resets +seed=9",
+      "+test=ahb +seed=10 +fab_period_ns=3.5"
     ]
   },
   "spec": "doc/specification.rst",

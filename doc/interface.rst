@@ -35,7 +35,7 @@ registers.
      - 1
      -
      - south
-     - fabric clock, 2.0 ns, asynchronous to core_clk
+     - fabric clock, 2.0 ns (500 MHz) or slower, asynchronous to core_clk
    * - ``core_rst_n``
      - in
      - 1
@@ -260,7 +260,9 @@ or HIST_CLEAR) returns 0 with OKAY and has no effect.
 ID is answered by the slave with no wait states. Any other access needs the core and takes the
 round trip of the configuration handshake as wait states. The number of wait states depends on the
 clock phases and is not fixed. A write completes once the core has performed it, so a read issued
-after a completed write returns the stored value.
+after a completed write returns the stored value. The handshake assumes no ratio between the two
+clocks, so ``fab_clk`` may run slower than 500 MHz, and the testbench runs its AHB test at 3.5 ns as
+well as at 2.0 ns.
 
 Registers
 =========

@@ -38,6 +38,16 @@
     ahb_result_status.delete(id);
     ahb_result_data.delete(id);
     ahb_result_cycle.delete(id);
+    if (ahb_data_cycle.exists(id)) ahb_data_cycle.delete(id);
+  endtask
+
+  // also returns the core cycles at which the data phase began and the transfer completed
+  task automatic ahb_wait_timed(int id, output int status, output bit [31:0] data, output longint started,
+                                output longint finished);
+    while (!ahb_result_status.exists(id)) @(posedge fab_clk);
+    finished = ahb_result_cycle[id];
+    started  = ahb_data_cycle.exists(id) ? ahb_data_cycle[id] : finished;
+    ahb_wait(id, status, data);
   endtask
 
   task automatic ahb_access(bit [15:0] address, bit write, bit [31:0] wdata, output int status,
@@ -60,11 +70,20 @@
   task automatic csr_write(bit [15:0] address, bit [31:0] data);
     int        status;
     bit [31:0] unused;
-    ahb_access(address, 1'b1, data, status, unused);
+    longint    started;
+    longint    finished;
+    ahb_wait_timed(ahb_push(address, 1'b1, data), status, unused, started, finished);
     if (status != STATUS_OKAY) fail($sformatf("write of 0x%04h gave %s", address, status_name(status)));
     else model.write_register(address, data);
+    if (status == STATUS_OKAY && address == REG_HIST_CLEAR && data[1]) check_clear_span(finished - started);
     if (address == REG_CONTROL && data[2]) sweep_busy_until = core_cycle + 2 * PASS_CYCLES;
   endtask
+
+  // a clear of all counters completes only after the 256-word walk of every histogram bank
+  function automatic void check_clear_span(longint span);
+    if (span < HIST_WALK_CYCLES)
+      fail($sformatf("clear of all counters completed %0d core cycles after its data phase began", span));
+  endfunction
 
   task automatic csr_read(bit [15:0] address, output bit [31:0] data);
     int status;

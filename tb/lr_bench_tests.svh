@@ -190,6 +190,7 @@
     core_reset_case(CORE_RESET_CYCLES);
     regions.delete();
     exact_budgets(regions);
+    queue_budgets(regions);
     wait_drained();
     check_regions(regions);
     check_counters();
@@ -664,6 +665,7 @@
     csr_read(REG_STATUS, data);
     if (data[7:0] != 8'b0000_0010) fail($sformatf("STATUS after start is 0x%02h", data[7:0]));
     ahb_write_mix();
+    ahb_write_phases();
 
     // read back of every writable field
     for (int r = 0; r < NUM_REGIONS; r++) csr_write(REG_BUDGET + 4 * r, $urandom);
@@ -1008,9 +1010,51 @@
       add_timed(events, job + 300, LANE_TWIN, '0, first, 9);
     end
     keep_active(events, start, last);
+    stops_only = 1;
     run_timed(events);
+    stops_only = 0;
     burst_pages.delete();
 
+    core_wait(100);
+    check_cold_done();
+    set_sweep(1'b1);
+  endtask
+
+  // Six pages of one bank, each in a region of its own histogram bank, come round on both lanes in
+  // turn six times. The bank then has a backlog, every request passes through a queue slot, the bank
+  // serves three reads in every six cycles and lane 1 takes lane 0's time, so every reuse is 12 ticks
+  // old at shift 0. Budgets of 12 to 15 have bit 2 set and leave their pages quiet, and budgets of 9 and
+  // 11 report each of their pages once.
+  task automatic queue_budgets(ref int regions[$]);
+    int        budget_values[6] = '{12, 13, 14, 15, 9, 11};
+    int        low_bits[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    int        region[6];
+    int        order[6] = '{0, 1, 2, 3, 4, 5};
+    bit        used[NUM_SLOTS];
+    bit [29:0] pages[6];
+
+    low_bits.shuffle();
+    for (int g = 0; g < 6; g++) begin
+      region[g] = {3'($urandom), low_bits[g][2:0]};
+      add_region(regions, region[g]);
+      csr_write(REG_BUDGET + 4 * region[g], budget_values[g]);
+    end
+
+    // a paused sweep makes no idle report, and the streams keep every epoch active
+    set_sweep(1'b0);
+    stops_only = 1;
+    for (int round = 0; round < 3; round++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        order.shuffle();
+        foreach (pages[k]) pages[k] = fresh_word_page(region[order[k]], bank, used);
+        while (!quiet_at(core_cycle + 2) || !quiet_at(core_cycle + 140)) @(posedge core_clk);
+        for (int turn = 0; turn < 6; turn++)
+          foreach (pages[k]) push_sample(k % 2, pages[k], $urandom);
+        wait_lanes_empty();
+        core_wait(40);
+      end
+    end
+    stops_only = 0;
     core_wait(100);
     check_cold_done();
     set_sweep(1'b1);
@@ -1045,28 +1089,59 @@
                        model.count_observed(pages[i], CAUSE_IDLE), when, count));
   endtask
 
+  // Forces a pass with the sweep enabled and checks that every page is reported idle within one pass
+  // time of the write, before the next epoch start. A second force right behind the first is ignored.
+  task automatic forced_pass(bit [29:0] pages[$], string when, bit twice = 0);
+    int        handle = model.open_window(core_cycle);
+    longint    edge_cycle = epoch_edge_after(core_cycle);
+    bit [31:0] value = {29'd0, 1'b1, model.freeze, model.sweep_enable};
+    int        ids[$];
+    int        status;
+    bit [31:0] data;
+    longint    started;
+    longint    finished;
+    longint    forced;
+
+    ids.push_back(ahb_push(REG_CONTROL, 1'b1, value));
+    if (twice) ids.push_back(ahb_push(REG_CONTROL, 1'b1, value));
+    foreach (ids[i]) begin
+      ahb_wait_timed(ids[i], status, data, started, finished);
+      if (status != STATUS_OKAY) fail($sformatf("force_pass write gave %s", status_name(status)));
+      else model.write_register(REG_CONTROL, value);
+      if (i == 0) forced = started;
+    end
+    sweep_busy_until = forced + 2 * PASS_CYCLES;
+    csr_read(REG_STATUS, data);
+    if (data[2] || data[4:3] != 0) fail($sformatf("STATUS 0x%02h during a forced pass", data[7:0]));
+
+    core_wait_until(forced + FORCED_PASS_CYCLES);
+    model.close_window(handle, core_cycle);
+    if (core_cycle >= edge_cycle) fail("forced pass check ran into the next epoch");
+    check_cold_done(0);
+    expect_idle(pages, 1, when);
+  endtask
+
   task automatic sweep_passes(ref int regions[$]);
     bit [29:0] pages[$];
     bit [29:0] pool[$];
     bit        used[NUM_SLOTS];
-    int        handle;
+    bit [31:0] status_value;
     longint    edge_cycle;
     longint    low_before;
+    longint    forced;
 
-    // a forced pass in mid-epoch reports pages idle past a low threshold before the next epoch starts
+    // Pages are installed after the epoch's pass and idle past a low threshold. A CONTROL write
+    // without force_pass leaves them alone, and a forced pass reports them.
     set_threshold(100);
-    wait_epoch_offset(700);
+    wait_epoch_offset(640);
     late_pages(pages, used);
     foreach (pages[i]) push_sample(i % 2, pages[i], 1'b0);
     wait_lanes_empty();
-    wait_epoch_offset(1000);
-    expect_idle(pages, 0, "before the forced pass");
-    handle = model.open_window(core_cycle);
-    csr_write(REG_CONTROL, 32'h5);
-    wait_epoch_offset(1900);
-    model.close_window(handle, core_cycle);
-    check_cold_done(0);
-    expect_idle(pages, 1, "by the forced pass");
+    wait_epoch_offset(800);
+    csr_write(REG_CONTROL, 32'h1);
+    wait_epoch_offset(1380);
+    expect_idle(pages, 0, "after a CONTROL write without force_pass");
+    forced_pass(pages, "by the forced pass");
 
     // A force written while the epoch's pass runs is ignored, and that pass still visits every word.
     late_pages(pages, used);
@@ -1086,13 +1161,8 @@
     foreach (pages[i]) push_sample(i % 2, pages[i], 1'b0);
     wait_lanes_empty();
     core_wait_until(edge_cycle + 560);
-    handle = model.open_window(core_cycle);
-    csr_write(REG_CONTROL, 32'h5);
-    csr_write(REG_CONTROL, 32'h5);
-    core_wait_until(edge_cycle + 1800);
-    model.close_window(handle, core_cycle);
-    check_cold_done(0);
-    expect_idle(pages, 1, "by a forced pass with a second force ignored");
+    expect_idle(pages, 0, "before the forced pass");
+    forced_pass(pages, "by a forced pass with a second force ignored", 1'b1);
 
     // A catch-up pass that runs across an epoch start is followed by that epoch's age pass.
     set_sweep(1'b0);
@@ -1121,17 +1191,32 @@
     fork
       feed_pool(pool);
     join_none
-    core_wait_until(next_epoch_cycle + 1100);
+    core_wait_until(next_epoch_cycle + 1040);
+    csr_write(REG_CONTROL, 32'h0);
     low_before = ready_low_cycles;
-    core_wait(300);
+    core_wait(250);
     if (ready_low_cycles - low_before > 30)
-      fail($sformatf("lanes stalled %0d of 300 cycles with no pass running", ready_low_cycles - low_before));
+      fail($sformatf("lanes stalled %0d of 250 cycles after a CONTROL write without force_pass",
+                     ready_low_cycles - low_before));
+
+    // The forced pass is an age pass, so no catch-up runs and the lanes are only stopped, and only
+    // for the time of one pass.
     csr_write(REG_CONTROL, 32'h4);
+    forced     = core_cycle;
     low_before = ready_low_cycles;
-    core_wait(500);
-    $display("forced pass while paused: lanes stalled %0d of 500 cycles", ready_low_cycles - low_before);
+    csr_read(REG_STATUS, status_value);
+    if (status_value[2] || status_value[4:3] != 0)
+      fail($sformatf("STATUS 0x%02h during a pass forced while paused", status_value[7:0]));
+    core_wait_until(forced + 500);
+    $display("forced pass while paused: lanes stalled %0d of %0d cycles", ready_low_cycles - low_before,
+             core_cycle - forced);
     if (ready_low_cycles - low_before < 200)
-      fail($sformatf("lanes stalled only %0d of 500 cycles after a pass was forced", ready_low_cycles - low_before));
+      fail($sformatf("lanes stalled only %0d cycles after a pass was forced", ready_low_cycles - low_before));
+    core_wait_until(forced + FORCED_PASS_CYCLES + 20);
+    low_before = ready_low_cycles;
+    core_wait(100);
+    if (ready_low_cycles - low_before > 10)
+      fail($sformatf("lanes stalled %0d of 100 cycles after the forced pass", ready_low_cycles - low_before));
     feeding = 0;
     wait_lanes_empty();
     set_sweep(1'b1);
@@ -1296,6 +1381,9 @@
     wait_drained();
     check_all_counters();
 
+    clear_all_order(regions, used);
+    clear_all_held(regions, used);
+
     // both bits set clear all and leave the index
     csr_write(REG_HIST_INDEX, 32'd77);
     csr_write(REG_HIST_CLEAR, 32'h3);
@@ -1303,6 +1391,92 @@
     fill_counters(regions, used);
     wait_drained();
     csr_write(REG_HIST_CLEAR, 32'h3);
+    check_all_counters();
+  endtask
+
+  // In each histogram bank a non-zero counter is read, the index is set back and a clear of all
+  // counters is issued with a read of the same counter right behind it. The read waits for the walk,
+  // returns 0 and steps the index once more.
+  task automatic clear_all_order(int regions[$], ref bit used[NUM_SLOTS]);
+    int        ids[$];
+    int        status;
+    bit [31:0] data;
+    longint    expected;
+    longint    started;
+    longint    finished;
+
+    for (int bank = 0; bank < 8; bank++) begin
+      int        region = regions[2 * bank];
+      int        index  = {region[5:0], 5'd0};
+      bit [29:0] page   = fresh_page(region, $urandom % NUM_BANKS, used);
+
+      // one page on both lanes at once counts in bin 0
+      pair_at(page, 1'b0, page, 1'b1, core_cycle + 4);
+      wait_drained();
+      if (!model.counter_exact(index, expected) || expected == 0)
+        fail($sformatf("counter %0d is not a known non-zero count", index));
+      csr_write(REG_HIST_INDEX, index);
+      csr_read(REG_HIST_DATA, data);
+      if (data != expected) fail($sformatf("counter %0d reads %0d, expected %0d", index, data, expected));
+      model.hist_index = (index + 1) % 2048;
+
+      ids.delete();
+      ids.push_back(ahb_push(REG_HIST_INDEX, 1'b1, index));
+      ids.push_back(ahb_push(REG_HIST_CLEAR, 1'b1, 32'h2));
+      ids.push_back(ahb_push(REG_HIST_DATA, 1'b0, '0));
+      ids.push_back(ahb_push(REG_HIST_INDEX, 1'b0, '0));
+      foreach (ids[i]) begin
+        ahb_wait_timed(ids[i], status, data, started, finished);
+        if (status != STATUS_OKAY) begin
+          fail($sformatf("access %0d of the clear sequence in histogram bank %0d gave %s", i, bank,
+                         status_name(status)));
+          continue;
+        end
+        case (i)
+          0: model.write_register(REG_HIST_INDEX, index);
+          1: begin
+            model.write_register(REG_HIST_CLEAR, 32'h2);
+            check_clear_span(finished - started);
+          end
+          2: if (data != 0) fail($sformatf("counter %0d reads %0d right behind a clear of all counters", index, data));
+          default: if (data != (index + 1) % 2048)
+            fail($sformatf("HIST_INDEX reads %0d after a clear of all and a read at %0d", data, index));
+        endcase
+      end
+      model.hist_index = (index + 1) % 2048;
+    end
+  endtask
+
+  // Same-page pairs in every histogram bank are taken while a clear of all counters walks. Their
+  // updates arrive during the walk, are held, and count after it.
+  task automatic clear_all_held(int regions[$], ref bit used[NUM_SLOTS]);
+    int        id;
+    int        status;
+    bit [31:0] data;
+    longint    started;
+    longint    finished;
+    bit [29:0] page;
+
+    wait_drained();
+    id = ahb_push(REG_HIST_CLEAR, 1'b1, 32'h2);
+    while (!ahb_data_cycle.exists(id) && !ahb_result_status.exists(id)) @(posedge core_clk);
+    started = ahb_data_cycle.exists(id) ? ahb_data_cycle[id] : core_cycle;
+    model.write_register(REG_HIST_CLEAR, 32'h2);
+
+    // the walk starts within a few cycles of the data phase and lasts 256 cycles
+    core_wait_until(started + 40);
+    foreach (regions[k]) begin
+      page = fresh_page(regions[k], $urandom % NUM_BANKS, used);
+      push_sample(0, page, 1'b0);
+      push_sample(1, page, 1'b1);
+    end
+    wait_lanes_empty();
+    if (core_cycle > started + HIST_WALK_CYCLES - 56) fail("pairs behind a clear of all counters taken too late");
+
+    ahb_wait_timed(id, status, data, started, finished);
+    if (status != STATUS_OKAY) fail($sformatf("clear of all counters gave %s", status_name(status)));
+    else check_clear_span(finished - started);
+    wait_drained();
     check_all_counters();
   endtask
 
@@ -1349,6 +1523,25 @@
     item.id      = ahb_push(address, write, item.wdata, 3'd2, trans, burst);
     issued.push_back(item);
   endfunction
+
+  // Every budget, the idle threshold and the index are written alone after a random gap, so that the
+  // writes land at every phase of the two clocks, and each round is read back in full.
+  task automatic ahb_write_phases();
+    bit [15:0] addresses[$];
+    for (int r = 0; r < NUM_REGIONS; r++) addresses.push_back(REG_BUDGET + 4 * r);
+    addresses.push_back(REG_IDLE_THRESHOLD);
+    addresses.push_back(REG_HIST_INDEX);
+    for (int round = 0; round < 3; round++) begin
+      addresses.shuffle();
+      foreach (addresses[i]) begin
+        if ($urandom % 2) fab_wait($urandom % 4);
+        else core_wait($urandom % 5);
+        csr_write(addresses[i], $urandom);
+      end
+      foreach (addresses[i]) csr_check(addresses[i]);
+    end
+    csr_write(REG_IDLE_THRESHOLD, 4095);
+  endtask
 
   task automatic ahb_write_mix();
     issued_t   issued[$];

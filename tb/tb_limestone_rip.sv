@@ -4,7 +4,6 @@ module tb_limestone_rip;
 
   import lr_model_pkg::*;
 
-  localparam real FAB_PERIOD        = 2.0;
   localparam real DRIVE_DELAY       = 0.08;
   localparam real SAMPLE_SKEW       = 0.05;
   localparam int  CORE_RESET_CYCLES = 24;
@@ -16,12 +15,16 @@ module tb_limestone_rip;
   localparam int  DRAIN_CYCLES      = 2048;
   localparam int  SWEEP_DELAY       = 3;
   localparam int  PASS_CYCLES       = 640;
+  localparam int  HIST_WALK_CYCLES  = 256;
+  // 256 words at one read-modify-write every two cycles, plus the crossing, the bank and the cold path
+  localparam int  FORCED_PASS_CYCLES = 560;
 
   localparam bit [1:0] HTRANS_IDLE   = 2'b00;
   localparam bit [1:0] HTRANS_NONSEQ = 2'b10;
   localparam bit [1:0] HTRANS_SEQ    = 2'b11;
 
   real   core_period;
+  real   fab_period;
   real   fab_phase;
   string test_name;
   int    seed;
@@ -160,6 +163,8 @@ module tb_limestone_rip;
   // samples read the time up to SWEEP_DELAY cycles late while a pass may hold their bank port
   longint sweep_busy_until;
   int     ready_low_run;
+  // set by a test in which only the stop loop can hold the lanes, so a ready gap is no pass
+  bit     stops_only;
   longint ready_fall_cycle;
   longint epoch_offset;
 
@@ -185,6 +190,7 @@ module tb_limestone_rip;
   bit [31:0] ahb_result_data[int];
   int        ahb_result_status[int];
   longint    ahb_result_cycle[int];
+  longint    ahb_data_cycle[int];
   longint    fab_cycle;
   bit        ahb_reset_level;
   bit        ahb_reset_request;
@@ -223,7 +229,7 @@ module tb_limestone_rip;
     wait (started);
     #(fab_phase);
     forever begin
-      #(FAB_PERIOD / 2.0 - SAMPLE_SKEW);
+      #(fab_period / 2.0 - SAMPLE_SKEW);
       fab_sample();
       #(SAMPLE_SKEW);
       fab_clk = 1'b1;
@@ -231,7 +237,7 @@ module tb_limestone_rip;
       fab_commit();
       #(DRIVE_DELAY);
       fab_drive();
-      #(FAB_PERIOD / 2.0 - DRIVE_DELAY);
+      #(fab_period / 2.0 - DRIVE_DELAY);
       fab_clk = 1'b0;
     end
   end
@@ -306,7 +312,8 @@ module tb_limestone_rip;
     // a pass may follow a catch-up pass or start right after an init walk
     if (!(sampled_ready[0] && sampled_ready[1])) ready_low_run++;
     else begin
-      if (ready_low_run > 1 && sweep_busy_until < core_cycle + PASS_CYCLES) sweep_busy_until = core_cycle + PASS_CYCLES;
+      if (ready_low_run > 1 && !stops_only && sweep_busy_until < core_cycle + PASS_CYCLES)
+        sweep_busy_until = core_cycle + PASS_CYCLES;
       ready_low_run = 0;
     end
     if (!(sampled_ready[0] && sampled_ready[1])) ready_low_cycles++;
@@ -419,6 +426,7 @@ module tb_limestone_rip;
     if (sampled_hready) begin
       data_wait = 0;
       if (ahb_data_valid) ahb_finish(ahb_data_item, sampled_hresp ? STATUS_ERROR : STATUS_OKAY, sampled_hrdata);
+      if (ahb_address_valid) ahb_data_cycle[ahb_address_item.id] = core_cycle;
       ahb_data_valid    = ahb_address_valid;
       ahb_data_item     = ahb_address_item;
       ahb_address_valid = 0;
@@ -458,8 +466,14 @@ module tb_limestone_rip;
       ahb_hburst = 3'd0;
       ahb_hprot  = 4'b0011;
     end
-    if (ahb_data_valid && ahb_data_item.write) ahb_hwdata = ahb_data_item.wdata;
-    else if (sampled_hready) ahb_hwdata = $urandom;
+    // HWDATA holds its value only in the data phase of a write, and a write's address phase never
+    // carries that write's data, so a slave that samples it in the wrong cycle takes a wrong word.
+    if (ahb_data_valid && ahb_data_item.write) begin
+      ahb_hwdata = ahb_data_item.wdata;
+    end else begin
+      ahb_hwdata = $urandom;
+      if (ahb_address_valid && ahb_address_item.write && ahb_hwdata == ahb_address_item.wdata) ahb_hwdata = ~ahb_hwdata;
+    end
   endfunction
 
   function automatic void ahb_queue_flush();
@@ -491,6 +505,7 @@ module tb_limestone_rip;
     sample_slack       = 0;
     sweep_busy_until   = 0;
     ready_low_run      = 0;
+    stops_only         = 0;
     ready_fall_cycle   = -1;
     epoch_offset       = 0;
     cold_ready_percent = 100;
@@ -525,10 +540,11 @@ module tb_limestone_rip;
     sampled_hresp     = 0;
 
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.869;
+    if (!$value$plusargs("fab_period_ns=%f", fab_period)) fab_period = 2.0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
-    fab_phase = ($urandom % 1000) * FAB_PERIOD / 1000.0;
+    fab_phase = ($urandom % 1000) * fab_period / 1000.0;
     model = new();
 
     core_rst_n    = 1'b0;
@@ -565,7 +581,8 @@ module tb_limestone_rip;
         $finish;
       end
     endcase
-    $display("test %s seed %0d core period %.3f ns fab phase %.3f ns", test_name, seed, core_period, fab_phase);
+    $display("test %s seed %0d core period %.3f ns fab period %.3f ns fab phase %.3f ns", test_name, seed, core_period,
+             fab_period, fab_phase);
     started = 1;
 
     case (test_name)
