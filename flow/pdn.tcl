@@ -21,8 +21,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # M6 and M8 both run east-west, so the mesh lands on the M5 straps with stacked vias, spread
-# because the default via arrays break V6 spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# because the default via arrays break V6 spacing. Across the full 1.6 um of an M8 strap the stack's
+# M6 pads stood 1.536 um tall, over the 640 nm width limit of M6, so the stack takes six rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macro grids
