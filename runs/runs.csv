@@ -22,3 +22,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,notes
 21,601c401+,gds,0.0173,0.000,0.0030,0,0,18007,116949,buffer beside the pin; 3233 hold buffers; 7 clock pins over 50 ps; trunk share 75.4%; equivalence proved
 22,601c401+,gds,0.0079,0.000,0.0039,0,0,17988,116692,trunk nets above gates on M5-M7; trunk share 98.8%; 3115 hold buffers; 6 clock pins over 50 ps; equivalence proved
 23,e030666,gds,0.0044,0.000,0.0069,0,0,18144,117281,RTL d2d9ad1 (cold valid bits on the free clock); SRAM clock buffers over 45 um from the tap moved halfway; leakage recovery to RVT on 100780 cells; worst clock edge 46.2 ps; idle ratio 10.51% at SS; equivalence proved
+24,23e6c62,gds,0.0076,0.000,0.0091,0,0,18208,117776,M5-M8 supply via stacks limited to six rows (sign-off DRC M6.W.2 and V7.M7.EN.1 clean); leakage recovery on 101444 cells; worst clock edge 44.6 ps; SLVT 1.45%; trunk share 98.65%
