@@ -1,6 +1,7 @@
 DESIGN     = limestone_rip
 NUM_BANKS ?= 18
-THREADS   ?= 4
+# The layout repeats exactly only at a fixed thread count. Runs 23 and 24 were built with 8.
+THREADS   ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 WORK_HOME ?= $(shell mkdir -p build && realpath build)/flow
 
