@@ -79,3 +79,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 2.0
+
+# outline fixed at RTL freeze: 3:2 die at 62% utilization of the core by standard cells and macros
+[[goal]]
+figure = "die_area_um2"
+min = 56900
+max = 58100
