@@ -110,12 +110,13 @@ check: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=flow/config.mk NUM_BANKS=$(NUM_BANKS) \
 	$(OPENROAD_EXE) -exit flow/check_floorplan.tcl
 
-# a square die with a lane pin on the east edge must fail the outline and pin checks
+# a square die with a lane pin on the east edge must fail the die, outline and pin checks
 check-bad:
 	mkdir -p $(LOG_DIR)
 	! CHECK_DEF=tests/cases/floorplan_bad.def CHECK_CONFIG=flow/config.mk NUM_BANKS=32 \
 	  $(OPENROAD_EXE) -exit flow/check_floorplan.tcl > $(LOG_DIR)/check_bad.log
 	grep -q '^FAIL outline' $(LOG_DIR)/check_bad.log
+	grep -q '^FAIL die' $(LOG_DIR)/check_bad.log
 	grep -q '^FAIL pins' $(LOG_DIR)/check_bad.log
 
 # CI check of the final database (routed, with leakage recovery), with the pending list as sign-off reads it

@@ -49,6 +49,27 @@ set utilization [expr {100.0 * $used / $core_area}]
 result utilization [expr {abs($utilization - $target) <= 2.0}] [format "%.1f%% of the core, target %s%% +- 2" $utilization $target]
 
 # outline
+# The die and core are fixed in the flow settings at RTL freeze, so a moved outline fails here.
+proc box_um {box} {
+  upvar #0 dbu dbu
+  format "%.3f %.3f %.3f %.3f" [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+    [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]
+}
+proc same_box {have want} {
+  if {[llength $want] != 4} {
+    return 0
+  }
+  foreach a $have b $want {
+    if {abs($a - $b) > 0.0005} {
+      return 0
+    }
+  }
+  return 1
+}
+set want_die [expr {[dict exists $settings DIE_AREA] ? [dict get $settings DIE_AREA] : ""}]
+set want_core [expr {[dict exists $settings CORE_AREA] ? [dict get $settings CORE_AREA] : ""}]
+result die [same_box [box_um $die] $want_die] "die [box_um $die], settings $want_die"
+result core [same_box [box_um $core] $want_core] "core [box_um $core], settings $want_core"
 set ratio [expr {double([$die dx]) / [$die dy]}]
 result outline [expr {abs($ratio - 1.5) <= 0.01}] [format "die %.2f x %.2f um, %.3f:1" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] $ratio]
 
@@ -329,5 +350,5 @@ foreach bterm [$block getBTerms] {
 result layers [expr {$top_signal == 7 && [llength $pin_faults] == 0}] \
   "signals up to [dict get $settings MAX_ROUTING_LAYER], [llength $pin_faults] pins on the wrong layers [lrange $pin_faults 0 3]"
 
-puts "$failures of 9 checks failed"
+puts "$failures of 11 checks failed"
 exit [expr {$failures > 0}]

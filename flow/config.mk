@@ -20,10 +20,11 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
+# The outline is fixed at RTL freeze, at the figures of run 24: a 3:2 die whose core the placed cells
+# and macros fill to 62%.
+export DIE_AREA           = 0 0 292.842 195.210
+export CORE_AREA          = 2.160 2.160 290.682 193.050
 export TARGET_UTILIZATION = 62
-export PLACED_CELL_GROWTH = 1.20
-export DIE_ASPECT         = 1.5
-export CORE_MARGIN        = 2.16
 export PRE_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/floorplan.tcl
 # The floorplan's own setup repair times the netlist without wires and trades the slack that it sees for
 # RVT cells. Buffers from synthesis are removed instead, and placement repairs from the placed wires.
