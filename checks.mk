@@ -68,9 +68,9 @@ IDLE_RUN      = +test=idle +seed=2
 .PHONY: own-checks scan-shift clock-slew trunk-layers idle-power slvt-share
 .PHONY: own-checks-bad scan-shift-bad clock-slew-bad trunk-layers-bad idle-power-bad slvt-share-bad
 
-own-checks: scan-shift clock-slew trunk-layers idle-power slvt-share
+own-checks: scan-shift clock-slew trunk-layers idle-power slvt-share clock-figures
 
-own-checks-bad: scan-shift-bad clock-slew-bad trunk-layers-bad idle-power-bad slvt-share-bad
+own-checks-bad: scan-shift-bad clock-slew-bad trunk-layers-bad idle-power-bad slvt-share-bad clock-figures-bad
 
 $(PLACED_NETLIST): $(PLACED_LAYOUT)
 	mkdir -p $(LOG_DIR)
@@ -165,3 +165,5 @@ signoff: gds $(RECOVERY_START)
 	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
 	$(MAKE) -k own-checks own-checks-bad xcheck xcheck-bad || status=1; \
 	exit $$status
+
+include checks/clock_figures.mk
