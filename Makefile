@@ -144,3 +144,4 @@ clean:
 	rm -rf $(WORK_HOME)
 
 include checks.mk
+include handoff/handoff.mk

@@ -5,7 +5,7 @@ DOCS           = $(wildcard doc/*.rst runs/*.rst README.rst)
 
 .PHONY: ci docs function early
 
-ci: docs function place early check check-bad gds flow-check flow-check-bad equiv
+ci: docs function place early check check-bad gds flow-check flow-check-bad equiv handoff-check-bad
 
 docs:
 	for file in $(DOCS); do python3 -m docutils --halt=warning $$file /dev/null || exit 1; done
@@ -163,7 +163,7 @@ $(RECOVERY_START): $(RESULTS_DIR)/6_1_fill.odb
 signoff: gds $(RECOVERY_START)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
-	$(MAKE) -k own-checks own-checks-bad xcheck xcheck-bad || status=1; \
+	$(MAKE) -k own-checks own-checks-bad xcheck xcheck-bad handoff-check handoff-check-bad || status=1; \
 	exit $$status
 
 include checks/clock_figures.mk
