@@ -24,6 +24,9 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL
 SYNTH_DONT_USE = $(DONT_USE) DFFHQN*_ASAP7_75t_SL
 FLOW_DONT_USE  = $(DONT_USE) *_ASAP7_75t_R
 
+# The synthesis rule in the include names this file as its prerequisite, so it is set first.
+SYNTH_INPUTS = $(RESULTS_DIR)/1_2_yosys.inputs
+
 include tools/tools.mk
 
 ORFS = $(MAKE) --no-print-directory -C $(WORK_HOME) -f $(FLOW_HOME)/Makefile \
@@ -52,8 +55,6 @@ STAGE_1_CLEAR = 1_synth.* [2-6]_*
 $(foreach stage,2 3 4 5 6,$(eval STAGE_$(stage)_CLEAR = [$(stage)-6]_*))
 
 # synthesis inputs, rewritten only when their content changes
-SYNTH_INPUTS = $(RESULTS_DIR)/1_2_yosys.inputs
-
 $(SYNTH_INPUTS): FORCE
 	mkdir -p $(dir $@)
 	sha1sum $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl > $@.new
