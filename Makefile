@@ -36,8 +36,8 @@ ORFS = $(MAKE) --no-print-directory -C $(WORK_HOME) -f $(FLOW_HOME)/Makefile \
 
 PLACED_DEF = $(RESULTS_DIR)/3_place.def
 
-.PHONY: synth fresh floorplan place cts route gds picture routed-picture check check-bad flow-check \
-        flow-check-bad clean
+.PHONY: synth fresh floorplan place cts route gds picture routed-picture glance-picture check check-bad \
+        flow-check flow-check-bad clean
 
 synth: $(SYNTH_NETLIST)
 
@@ -106,6 +106,12 @@ routed-picture: gds
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=runs/routed.png PICTURE_WIDTH=800 \
 	PICTURE_ROUTES=1 openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/routed_picture.log
+
+# small picture for the README, macros by role and no wires
+glance-picture: gds
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=runs/glance.png PICTURE_WIDTH=600 \
+	openroad -threads 1 -no_init -exit flow/glance.tcl > $(LOG_DIR)/glance_picture.log
 
 check: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=flow/config.mk NUM_BANKS=$(NUM_BANKS) \
