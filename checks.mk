@@ -167,3 +167,26 @@ signoff: gds $(RECOVERY_START)
 	exit $$status
 
 include checks/clock_figures.mk
+
+# cells added to the netlist by cause and by the stage that adds them
+GROWTH_STAGES = floorplan:2_floorplan placement:3_3_place_gp resize:3_4_place_resized \
+                place_repair:3_5_place_dp cts:4_1_cts global_route:5_1_grt final:6_final
+GROWTH_DIR    = $(CHECK_DIR)/cell_growth
+
+.PHONY: cell-growth cell-growth-bad
+
+cell-growth:
+	mkdir -p $(GROWTH_DIR)
+	for entry in $(GROWTH_STAGES); do \
+	  GROWTH_DB=$(RESULTS_DIR)/$${entry#*:}.odb GROWTH_OUT=$(GROWTH_DIR)/$${entry%%:*}.cells \
+	  $(CHECK_ROUTER) checks/cell_growth.tcl > $(GROWTH_DIR)/$${entry%%:*}.log 2>&1 || exit 1; \
+	done
+	python3 checks/cell_growth.py $(foreach entry,$(GROWTH_STAGES),$(firstword $(subst :, ,$(entry)))=$(GROWTH_DIR)/$(firstword $(subst :, ,$(entry))).cells) \
+	  | tee $(GROWTH_DIR)/cell_growth.txt
+
+# a dump with a line that names no area
+cell-growth-bad:
+	mkdir -p $(GROWTH_DIR)
+	! python3 checks/cell_growth.py floorplan=tests/cases/cell_growth_bad.cells final=tests/cases/cell_growth_bad.cells \
+	  > $(GROWTH_DIR)/cell_growth_bad.log 2>&1
+	grep -q '^FAIL cell_growth: unparsed line' $(GROWTH_DIR)/cell_growth_bad.log
