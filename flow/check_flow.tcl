@@ -202,10 +202,24 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
   read_spef -corner slow $spef
   read_spef -corner fast $spef
   set setup [sta::worst_slack -max]
-  set hold [sta::worst_slack -min]
   result flow_setup_slack [expr {$setup >= 0}] \
     [format "worst setup slack %.1f ps, total %.1f ps" $setup [sta::total_negative_slack -max]]
-  result flow_hold_slack [expr {$hold >= 0}] [format "worst hold slack %.1f ps" $hold]
+
+  # The constraints carry the slow corner's end-of-life derate, which would slow the capture clock of
+  # a fast-corner hold check by 5% more than sign-off does. The fast corner is judged at 1.05.
+  proc worst_hold {corner} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -sort_by_slack] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+  }
+  set hold_slow [worst_hold slow]
+  set_timing_derate -late -clock -cell_delay 1.05
+  set hold_fast [worst_hold fast]
+  set hold [expr {min($hold_slow, $hold_fast)}]
+  result flow_hold_slack [expr {$hold >= 0 && $hold < 1e9}] \
+    [format "worst hold slack %.1f ps (slow %.1f, fast %.1f)" $hold $hold_slow $hold_fast]
 }
 
 puts "$failures checks failed, [llength $waived] pending"

@@ -176,6 +176,7 @@ utl::report "cts: $moved SRAM clock buffers moved halfway to a far tap"
 source [file join [file dirname [info script]] scan_order.tcl]
 
 # setup and hold repair
+source [file join [file dirname [info script]] timing_repair.tcl]
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

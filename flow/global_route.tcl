@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] timing_repair.tcl]
 source $::env(FASTROUTE_TCL)
 
 # nets above a clock gate, by the router's own command

@@ -1,0 +1,18 @@
+# A derate holds for every corner of a session, and the constraints give the flow the slow corner's
+# late derate with its 5% end-of-life slowdown, which setup needs. At the fast corner that slowed the
+# capture clock of each hold check by 5% more than sign-off does. Hold is therefore repaired with the
+# clock paths at the fast corner's late derate of 1.05, between two setup repairs at the slow one's.
+# A second hold pass at the slow corner's derate, with no margin, mends only what misses there.
+proc ::repair_timing_helper {args} {
+  set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+  set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$args
+
+  set_timing_derate -late -clock -cell_delay 1.05
+  repair_timing -hold -hold_margin $hold_margin {*}$args
+  set_timing_derate -late -clock -cell_delay [expr {1.05 * 1.05}]
+  repair_timing -hold -hold_margin 0 {*}$args
+
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$args
+}
