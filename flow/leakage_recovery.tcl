@@ -83,6 +83,16 @@ set recovery_margin     8
 set recovery_slew_limit 55
 set recovery_thresholds {200 140 100 70 50 35 25}
 
+# Routing left the worst setup slack anywhere from 5 to 30 ps in runs of one netlist. Below 12 ps,
+# cells on the late paths first take the next faster flavour of their footprint, so that recovery
+# starts from a margin that the run does not decide.
+set recovery_target 12
+if {[recovery_worst_slack] < $recovery_target} {
+  puts [format "leakage recovery: worst setup slack %.2f, faster flavours up to %s ps" \
+    [recovery_worst_slack] $recovery_target]
+  repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin $recovery_target
+}
+
 set start_slack [recovery_worst_slack]
 set floor       [expr {min($start_slack, 0.0) + $recovery_margin}]
 if {$start_slack < $floor} {
