@@ -152,3 +152,4 @@ clean:
 
 include checks.mk
 include handoff/handoff.mk
+include checks/assertions.mk

@@ -563,4 +563,74 @@ module limestone_rip #(
     .core_reset(rst_core)
   );
 
+`ifndef SYNTHESIS
+  // lone sample latency
+  //
+  // A sample is lone when it is accepted on one lane at edge 0 while nothing is in the sample path
+  // (lane capture, map record, column request, bank queue, bank read, bank result, crossbar or
+  // histogram bank), and from edge 0 to edge 11 no other sample is accepted, no bank has a sweep pass
+  // pending, no histogram access or clear runs and the core is not in reset. A lone sample whose bank
+  // finds a hit must have its counter written by edge 11, and by then none of it may be left ahead of
+  // the crossbar. Other samples are not checked here.
+  wire [NUM_BANKS-1:0] bank_sample_ahead;
+  wire [NUM_BANKS-1:0] bank_result_held;
+  wire [NUM_BANKS-1:0] bank_counted;
+  wire [7:0]           counter_write;
+
+  genvar check_bank;
+  genvar check_hist;
+
+  for (check_bank = 0; check_bank < NUM_BANKS; check_bank = check_bank + 1) begin : g_bank_check
+    assign bank_sample_ahead[check_bank] = g_bank[check_bank].u_bank.sample_waiting
+                                         | (g_bank[check_bank].u_bank.samples_in_flight != 2'd0);
+    assign bank_result_held[check_bank]  = g_bank[check_bank].u_bank.result_count != 3'd0;
+    assign bank_counted[check_bank]      = g_bank[check_bank].u_bank.result_push;
+  end
+
+  for (check_hist = 0; check_hist < 8; check_hist = check_hist + 1) begin : g_hist_check
+    assign counter_write[check_hist] = g_hist[check_hist].u_hist_bank.add_valid;
+  end
+
+  reg [31:0] cycle_count;
+  reg [31:0] accept_cycle;
+  reg [31:0] write_cycle;
+  reg        lone_active;
+  reg [3:0]  lone_age;
+  reg        lone_counted;
+
+  initial begin
+    cycle_count = 32'd0;
+    write_cycle = 32'd0;
+    lone_active = 1'b0;
+  end
+
+  wire path_ahead = |capture_valid | map0_valid | map1_valid | |column0_valid | |column1_valid | |bank_sample_ahead;
+  wire path_empty = ~path_ahead & ~|bank_result_held & ~xbar_busy & ~|hist_bank_busy;
+  wire lone_quiet = &bank_pass_done & ~|access_valid & ~|hist_clear_busy & ~rst_core;
+
+  // write edges are counted in core cycles, seen at the next core edge
+  always @(posedge hist_clk) begin
+    if (|counter_write)
+      write_cycle <= cycle_count;
+  end
+
+  always @(posedge core_clk) begin
+    cycle_count <= cycle_count + 32'd1;
+
+    if (lone_active & (lone_age == 4'd12))
+      assert (~(lone_counted | path_ahead) | (write_cycle > accept_cycle))
+        else $error("lone sample accepted at core cycle %0d has no counter written by edge 11", accept_cycle);
+
+    if (lone_active & (lone_age != 4'd12) & lone_quiet & ~|lane_accept) begin
+      lone_age     <= lone_age + 4'd1;
+      lone_counted <= lone_counted | |bank_counted;
+    end else begin
+      lone_active  <= ((lane_accept == 2'b01) | (lane_accept == 2'b10)) & path_empty & lone_quiet;
+      lone_age     <= 4'd1;
+      lone_counted <= 1'b0;
+      accept_cycle <= cycle_count;
+    end
+  end
+`endif
+
 endmodule

@@ -220,4 +220,63 @@ module lr_hist_bank (
   assign clear_busy    = walk_active & ~walk_for_access;
   assign busy          = |queue_valid | issue_valid | add_valid | credit_reg | overflow_reg | walk_active | access_finish;
 
+`ifndef SYNTHESIS
+  // count checks
+  //
+  // Every count that the pipeline takes, by a read, a join or a forward, is owed to its counter
+  // until the next update write of that counter, which must hold the value last written plus all
+  // counts owed (saturated). Every count taken at the port must be written by the time the queue and
+  // the pipeline are empty.
+  reg [31:0]  last_written [0:255];
+  reg [31:0]  owed [0:255];
+  reg [255:0] known;
+  reg [31:0]  arrived_total;
+  reg [31:0]  written_total;
+  reg [32:0]  expected_sum;
+  reg         checking;
+  integer     index;
+
+  initial checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (checking & ~rst_local) begin
+      if (add_valid & known[add_address]) begin
+        expected_sum = {1'b0, last_written[add_address]} + {1'b0, owed[add_address]};
+        assert (add_value == (expected_sum[32] ? 32'hFFFF_FFFF : expected_sum[31:0]))
+          else $error("histogram counter %0d written as %0d, expected %0d plus %0d owed", add_address, add_value,
+                      last_written[add_address], owed[add_address]);
+      end
+
+      if ((queue_valid == 4'd0) & ~issue_valid & ~add_valid)
+        assert (arrived_total == written_total)
+          else $error("histogram bank took %0d counts and wrote %0d", arrived_total, written_total);
+    end
+
+    if (rst_local) begin
+      checking      <= 1'b1;
+      known         <= 256'd0;
+      arrived_total <= 32'd0;
+      written_total <= 32'd0;
+      for (index = 0; index < 256; index = index + 1)
+        owed[index] <= 32'd0;
+    end else begin
+      if (sram_enable & sram_write & ~scan_en) begin
+        last_written[sram_address] <= sram_data;
+        known[sram_address]        <= 1'b1;
+      end
+
+      if (add_valid)
+        owed[add_address] <= 32'd0;
+      if (take)
+        owed[candidate_address] <= (add_valid & (add_address == candidate_address) ? 32'd0 : owed[candidate_address])
+                                 + {26'd0, candidate_count};
+
+      if (update_valid)
+        arrived_total <= arrived_total + {26'd0, update_count};
+      if (add_valid)
+        written_total <= written_total + {25'd0, add_total};
+    end
+  end
+`endif
+
 endmodule

@@ -190,4 +190,42 @@ module lr_hist_xbar #(
   assign update_address = update_address_reg;
   assign busy           = |head_valid | |update_valid_reg | |credit_reg | (credit_count != {8{HIST_CREDITS}});
 
+`ifndef SYNTHESIS
+  // count check
+  //
+  // Each result leaves in the count of exactly one update, so the results taken and the counts sent
+  // agree whenever the buffers are empty and no update is on its way.
+  reg [31:0] results_total;
+  reg [31:0] sent_total;
+  reg [31:0] results_now;
+  reg [31:0] sent_now;
+  reg        checking;
+  integer    index;
+
+  initial checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (checking & ~rst_local & ~|head_valid & ~|tail_valid & ~|update_valid_reg)
+      assert (results_total == sent_total)
+        else $error("crossbar took %0d results and sent %0d counts", results_total, sent_total);
+
+    results_now = 32'd0;
+    for (index = 0; index < NUM_BANKS; index = index + 1)
+      results_now = results_now + {31'd0, result_valid[index]};
+    sent_now = 32'd0;
+    for (index = 0; index < 8; index = index + 1)
+      if (update_valid_reg[index])
+        sent_now = sent_now + {26'd0, update_count[index*6 +: 6]};
+
+    if (rst_local) begin
+      checking      <= 1'b1;
+      results_total <= 32'd0;
+      sent_total    <= 32'd0;
+    end else begin
+      results_total <= results_total + results_now;
+      sent_total    <= sent_total + sent_now;
+    end
+  end
+`endif
+
 endmodule
