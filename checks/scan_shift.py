@@ -227,6 +227,7 @@ def main():
     chains = list(range(arguments.chains))
     lengths = {}
     parities = {}
+    chained = set()
     for chain in chains:
         result, problem = trace(graph, chain)
         if problem:
@@ -237,10 +238,20 @@ def main():
         if roots != {clock}:
             fail("chain %d is clocked by %s, not %s alone" % (chain, sorted(map(str, roots)), clock))
         lengths[chain] = len(flops)
+        chained.update(flops)
         parities[chain] = inversions % 2
         print("chain %d length %d inversions %d clock %s" % (chain, len(flops), inversions, clock))
     if any(length == 0 for length in lengths.values()):
         fail("a chain holds no flop")
+
+    # A swap inside a chain can close a loop that the trace passes by, so every scan flop must be
+    # on exactly one chain.
+    scan_flops = {name for name, (master, pins) in netlist.instances.items()
+                  if "SI" in pins and cells.get(master) is not None and cells[master].state}
+    on_chains = sum(lengths.values())
+    if on_chains != len(chained) or chained != scan_flops:
+        fail("%d of %d scan flops are on the chains" % (len(chained & scan_flops), len(scan_flops)))
+    print("scan flops %d, all on the chains" % len(scan_flops))
 
     # Clock gate latches may hold an unknown enable for the first edges, so bits shifted in during the
     # warm-up are not checked.
