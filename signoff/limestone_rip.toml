@@ -68,3 +68,26 @@ reason = "request fields held while the request level is high; the core takes th
 scheme = "qualified"
 from = ["u_csr_core.rdata_q", "u_csr_core.error_q"]
 reason = "response held while the acknowledge level is high; the slave takes it after its synchronized acknowledge"
+
+[[fault]]
+patch = "tests/faults/lost_forward.patch"
+fails = "bench:run/test=forwarding,seed=4"
+release = true
+
+[[fault]]
+patch = "tests/faults/unsynchronized_request.patch"
+build = "make -f Makefile -f tests/faults/faults.mk fault-netlist-only THREADS=3"
+fails = "crossings:synchroniser/u_ahb_slave.request_q"
+release = true
+
+[[fault]]
+name = "scan_order"
+build = "make -f Makefile -f tests/faults/faults.mk fault-scan-order"
+command = "make scan-shift THREADS=3"
+says = "scan flops are on the chains"
+
+[[fault]]
+name = "trunk_off_layers"
+build = "make -f Makefile -f tests/faults/faults.mk fault-trunk-off-layers THREADS=3"
+command = "make trunk-layers THREADS=3"
+says = "of trunk wire on M5 M6 M7"
