@@ -153,3 +153,4 @@ clean:
 include checks.mk
 include handoff/handoff.mk
 include checks/assertions.mk
+include formal/formal.mk

@@ -163,7 +163,7 @@ $(RECOVERY_START): $(RESULTS_DIR)/6_1_fill.odb
 signoff: gds $(RECOVERY_START)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
-	$(MAKE) -k own-checks own-checks-bad xcheck xcheck-bad handoff-check handoff-check-bad assertions-bad || status=1; \
+	$(MAKE) -k own-checks own-checks-bad xcheck xcheck-bad handoff-check handoff-check-bad assertions-bad formal formal-bad || status=1; \
 	exit $$status
 
 include checks/clock_figures.mk

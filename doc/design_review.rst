@@ -108,7 +108,8 @@ holds the result.
      - A counter can wrap in under two seconds at 2.3 G updates a second.
      - minor
      - Counters saturate at 2^32 - 1 and set a sticky overflow bit.
-     - assertion on the saturating add in all bench runs, since no port can preset a counter
+     - assertion on the saturating add in all bench runs, since no port can preset a counter, and
+       the histogram bank and status proofs of ``make formal`` (below)
    * - R13
      - A pop and a push that meet on one cold-queue macro collide on its single port.
      - minor
@@ -205,4 +206,91 @@ and are to be reviewed in the same way.
    * - C7
      - An invalid entry with bad parity was written back unchanged by the sweep and never flagged.
      - The sweep writes every entry with bad parity as all zero and sets STATUS.parity_error.
-     - none at the ports, which cannot corrupt an entry
+     - the bank and status proofs of ``make formal`` (below), since no port can corrupt an entry
+
+Proofs
+======
+
+R12 and C7 are also proved on the units, and two survivors of the sign-off mutant check are
+answered by the same proofs. Each unit is taken from rtl/ unchanged into a wrapper under formal/
+that holds its properties. The SRAM behind the unit is replaced by a model, whose read data is free
+in the bank proof and holds one counter at a free address in the histogram proof. Clock gates are
+taken as open, which covers every gated sequence because all unit inputs are free. The reset is
+applied once, at the start, so resets in traffic are left to the bench. Proofs run on the SMT
+solver z3, by k-induction from reset, with lemmas on the unit's queues and pipelines that are
+proved with them. ``make formal`` takes about 13 minutes at one thread, 12 of them in the count
+proof of the histogram bank. ``make formal-bad`` applies each patch in formal/broken/ to a copy of
+the RTL and passes only if the property that the patch breaks fails with a trace. The histogram
+copies start after the reset walk, from a counter at any value (a state that enough updates
+reach), because saturation cannot be reached from reset in a bounded run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Proof
+     - Item
+     - Properties
+   * - bank_parity
+     - C7
+     - Every read of a last-touch word is written back three cycles later. A sweep writes every
+       parity-bad entry, valid or not, as all zero, reports none of them and asserts
+       ``parity_error``. A sample whose entry is invalid, another page's or parity-bad installs
+       the page with valid 1, cold 0 and even parity, adds to no counter, sends no report and
+       keeps the other entry of the word. The word an operation works on is the read data, or
+       the word written back in the cycle after the read.
+   * - status_sticky
+     - R12, C7
+     - STATUS.hist_overflow and STATUS.parity_error are set in the cycle after any bank reports,
+       fall only two cycles after a STATUS_CLEAR write of their bit, do fall then unless a bank
+       reports again, and are returned by a STATUS read. The register clock and the free-running
+       clock are tied together.
+   * - hist_bank (local)
+     - R12
+     - A counter is never written below its old value, so it saturates at 2^32 - 1 and never
+       wraps. The overflow output is asserted in the cycle after every write whose sum passed
+       2^32 - 1. A clear of one counter, or of all, has written it before ``access_done``, and
+       ``access_done`` comes only while its request is held.
+   * - hist_bank (count)
+     - R12
+     - Updates are counted in the order in which they reach the unit. With nothing in flight the
+       counter equals the saturated sum of its updates since its last clear, in-flight and
+       forwarded updates included, and a read returns every update that reached the unit before
+       its request and no later one.
+
+.. list-table:: Mutant survivors
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Mutant
+     - Finding
+     - Covered by
+   * - ``lr_bank.v:417``, ``~stage4_sample`` stuck at 0 in ``stage5_zero`` (bank 10)
+     - A sweep writes a parity-bad entry 0 back unchanged, against step 1 of the sweep. No port
+       can create such an entry, so the bench cannot see it.
+     - sweep_zero0 fails on this change at step 8 (broken copy bank_sweep_kept)
+   * - ``lr_hist_bank.v:110``, ``~access_walk`` stuck at 1 in ``access_single`` (histogram
+       bank 5)
+     - The term is needed. Without it a clear of all counters asserts ``access_done`` two cycles
+       after its walk starts, with 255 words still to clear, and a second ``access_done`` follows
+       when the walk ends. At the ports this stays hidden, because the register block waits for
+       all eight banks, and the mutated bank can finish its walk after the others only by the
+       updates queued ahead of the clear (at most four, about ten cycles). A new histogram access
+       needs the acknowledge and the next request to cross both synchronizers first, which takes
+       longer. That margin is estimated from the handshake, not proved.
+     - clear_done fails on this change at step 5 (broken copy hist_clear_all_early)
+   * - ``lr_distribute.v:102``, bit 1 of ``budget1_q`` inverted on the hold path of ``if (hit1)``
+       (column 1)
+     - The mutant changes the budget that column 1's lane-1 register keeps between samples, not
+       the budget that a lane-1 sample carries in, which the latency run's budget-edge hits would
+       catch. The ports traced identically with and without it in 35 runs (the ten bench runs and
+       25 further seeds, up to 954,000 port changes a run), and a test with budgets of 6 and 9
+       (read as 4 and 11 with bit 1 inverted) on every column passed on both. No proof was run.
+     - none; listed as a survivor with no port effect found
+   * - ``lr_clock_gate.v:8``, the field gate's test enable stuck at 1
+     - The bank field's gate never closes, so a sweep pass that starts while the field is idle runs
+       one cycle early, and an idle record or a rise of ready after a catch-up pass comes a cycle
+       earlier (520 cycles against 521 in the idle run). The specification gives pass timing as
+       windows, not to the cycle, so no bench test can fail on it. Its cost is idle clock power,
+       which the idle power script measures.
+     - none; listed as a survivor that the specification's windows allow
