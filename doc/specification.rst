@@ -12,7 +12,8 @@ a cold-page output.
 
 The block is hardened flat in ASAP7 as one level, at 1.15 GHz (core_clk, 0.869 ns) at SS 0.63 V
 100 C, with the extended-life grade applied by the project's constraints. It is built with 18
-last-touch banks, which gives about 80,000 placed cells and 28 SRAM macros (NUM_BANKS + 10). Data
+last-touch banks and 28 SRAM macros (NUM_BANKS + 10), which synthesize to about 73,000 cells and
+place as about 118,000 (Sizing). Data
 flows from west to east. Samples enter on the west edge, are looked up in the bank field in the
 centre, and leave as histogram updates and cold records in the east strip.
 
@@ -79,9 +80,8 @@ The sizes from QUEUE_DEPTH to COLD_CREDITS are derived in Flow control and queue
 Sizing
 ======
 
-NUM_BANKS is set from trial synthesis to come nearest 80,000 placed cells within the accepted
-range of 18 to 36. Placed cells are the synthesized cells plus one or two hold buffers on each SRAM
-input pin, the repeaters on the long nets and the clock buffers. Trial synthesis gave these counts:
+NUM_BANKS was set from trial synthesis, within the accepted range of 18 to 36, so that the block
+would come nearest 80,000 placed cells. Trial synthesis gave these counts:
 
 .. list-table::
    :header-rows: 1
@@ -98,16 +98,58 @@ input pin, the repeaters on the long nets and the clock buffers. Trial synthesis
 
 A bank costs about 4,900 cells without inferred gates ((171,721 - 102,832) / 14). Inferred gates
 replace the enable multiplexers in front of registers, which removes 30% of the cells at 18
-banks. The 18-bank netlist holds 24,648 registers. At 32 banks the same saving would still leave
-about 120,000 cells (estimate), beyond the 110,000 synthesized cells that one sign-off run can
-hold.
-
-At 18 banks the SRAMs have 1,756 input pins (74 on each 256x64, 42 on each 256x32 and 44 on each
-256x34), so hold buffering adds 1,800 to 3,500 cells, and repeaters and clock buffers are expected
-to bring the placed count near 80,000. NUM_BANKS is therefore 18. The placed count of each build is
-given in its placement record. Below 32 banks part of the page space is untracked (Page map), while
-each tracked bank keeps the load that it has at 32 banks, so the queue sizes and the throughput are
+banks. At 32 banks the same saving would still leave about 120,000 cells (estimate), beyond the
+110,000 synthesized cells that one sign-off run can hold. NUM_BANKS is therefore 18, the smallest
+value of the range. Below 32 banks part of the page space is untracked (Page map), while each
+tracked bank keeps the load that it has at 32 banks, so the queue sizes and the throughput are
 unchanged.
+
+The placed size is not 80,000 cells. The frozen RTL synthesizes to 73,373 cells and 28 macros, of
+which 25,473 are registers and 1,451 inferred clock gates, and the floorplan removes 795 buffers
+of synthesis, which leaves 72,578 cells. Layout then adds about 62%, so the block places about
+118,000 standard cells. The additions by cause, counted on the final database of run 33 by
+``make cell-growth``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Cause
+     - Cells
+     - Added by
+   * - buffers and inverters for setup in timing-driven placement
+     - 25,944
+     - global placement
+   * - buffers and inverters of setup repair
+     - 9,606
+     - repair after placement and after the tree
+   * - logic rebuilt by setup repair, less the cells that it replaced
+     - -144
+     - repair after placement and after the tree
+   * - hold buffers and delay cells
+     - 5,465
+     - repair after the tree and after global routing
+   * - clock tree buffers and inverters, SRAM clock buffers
+     - 3,295
+     - clock tree
+   * - slew, capacitance and fanout repair
+     - 851
+     - repair after placement
+   * - port buffers
+     - 153
+     - placement
+   * - added in all
+     - 45,170
+     - 72,578 to 117,748 standard cells
+
+Setup at 1.15 GHz at SS takes most of the growth. Of the timing repair buffers, 1,367 build the
+``scan_en`` tree to the 25,473 scan enables and 1,476 clock gate test enables within the 80 ps
+edge limit, and 2,652 follow the records of the bank queues, which feed the bank's SRAM and its
+result path. The rest lie on short nets: at placement 75% of them were on nets of 16 loads or
+fewer, and 5,278 were pairs of inverters on nets of one load. Placement without those buffers kept (run 29) placed 3.2% fewer
+cells, and left the routed design 6.65 ps short of setup, so they stay. Hold cells serve flop data
+inputs (2,716), the SRAM inputs (1,455, whose hold time in the typical-only view is about 50 ps),
+other logic (762) and scan inputs (447). Their number follows the hold margin of the flow (Timing).
 
 Units
 =====
@@ -716,8 +758,9 @@ After the tree each SRAM gets a clock buffer of its own beside its clock pin, wh
 of the SRAM's own gated clock at the depth that best serves the 50 ps hold into the macro, setup out
 of the macro and setup into it. A buffer more than 45 um of wire from its tap's driver is then placed
 halfway to that driver, which keeps both clock edges under 50 ps. The macro then receives its clock ahead of its launching registers,
-and its hold is met by arrival with about 3,100 hold buffers for the whole block (run 22) instead of
-about 14,700 (run 10).
+and its hold is met by arrival with about 3,100 hold buffers for the whole block at a 5 ps margin
+(run 22) instead of about 14,700 (run 10). At the 10 ps margin of the fast corner's derates the
+block takes 5,465, of which 1,455 serve the SRAM inputs (run 33).
 
 Resets
 ======
@@ -889,34 +932,38 @@ Floorplan
 =========
 
 The die is a 3:2 rectangle, wider than tall, with a margin of 2.16 um between core and die on every
-side. It is sized for 62% utilization of the core by standard cells and macros, from the
-synthesized netlist, and fixed at RTL freeze.
+side. The outline was fixed at RTL freeze at the figures of run 24, and the flow settings give it
+as plain numbers (``DIE_AREA``, ``CORE_AREA``), so that no later change moves it. The floorplan
+check holds the placed die and core to those settings.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 50
 
-   * - Area at 18 banks
-     - um2
+   * - Figure
+     - Value
+   * - die
+     - 292.842 x 195.210 um (57,166 um2, 1.500:1)
+   * - core
+     - 288.522 x 190.890 um (55,076 um2), 707 rows of 0.27 um, 5,343 sites of 0.054 um
    * - 18 x fakeram_256x64 at 702.24
-     - 12,640
+     - 12,640 um2
    * - 8 x fakeram7_256x32 at 351.12
-     - 2,809
+     - 2,809 um2
    * - 2 x fakeram7_256x34 at 375.06
-     - 750
+     - 750 um2
    * - macros
-     - 16,199
-   * - standard cells
-     - synthesized area, each flop counted at the area of its SDFH replacement
-   * - well taps and end caps
-     - a tap every 25 um of a row, end caps at both ends of each row piece between macro columns
+     - 16,199 um2, 29.4% of the core
+   * - placed standard cells (run 24)
+     - 18,208 um2, 33.1% of the core
+   * - utilization by cells and macros
+     - 62.5%
 
-Placement adds buffers, repair and hold cells, which grew the cell area by 20% over the
-synthesized netlist with scan flops in the trial placement, so the synthesized cell area is taken
-1.20 times (``PLACED_CELL_GROWTH``). The core area is the sum divided by 0.62. The die height H then
-solves (1.5 H - 4.32)(H - 4.32) = core area, the core is rounded to whole rows (0.27 um) and sites
-(0.054 um), and the die width is kept at 1.5 times the die height. The floorplan record of each
-build gives the resulting die (291.6 um by 194.4 um in the trial placement at 18 banks).
+The outline came from the synthesized cell area with each flop counted at the area of its SDFH
+replacement, taken 1.20 times for placement growth, and the macro area, divided by 0.62. The die
+height H solved (1.5 H - 4.32)(H - 4.32) = core area, with the core rounded to whole rows and sites.
+Placement grew the cell area by 25% rather than 20% (Sizing), which the 62.5% utilization of run 24
+already holds.
 
 The bank field takes the centre. It has ROWS rows, 3 up to 24 banks and 4 above, of NUM_COLUMNS
 columns. Bank b is in column b/ROWS and row b%ROWS, counted from the north, and column pair
@@ -960,8 +1007,12 @@ fab_clk logic sit in the south near the histogram side.
    * - south
      - ``ahb_*``, ``scan_*``, ``core_clk`` (centre), ``fab_clk``, ``core_rst_n``, ``ahb_hresetn``
 
-Signals route on M1 to M7. Power uses M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh
-that carries the block's supply pins. The M4 supply pins of each fakeram are strapped on M5. Clock
+Signals route on M1 to M7. Power uses M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7
+straps of 0.544 um at a 10.8 um pitch, and an M8 and M9 mesh of 1.6 um straps at a 10.8 um pitch
+that carries the block's supply pins. Each connection joins two layers that cross (M8 to M7, M7 to
+M6, M6 to M5, M5 to M2), so that no via stack needs a pad on a layer between, whose width M6's
+rule limits. The M7 straps take about 10% of the M7 tracks. The M4 supply pins of each fakeram are
+strapped on M5. Clock
 trunks, from the root down to the last gate above the leaf buffers, route on M5 to M7. The static
 IR drop limit of 2% is 12.6 mV per rail at 0.63 V. For IR analysis the macros draw 1.2 mW per
 256x64 and 0.7 mW per 256x32 or 256x34, 28.6 mW in all at 18 banks.
@@ -980,6 +1031,8 @@ Timing
        0.95. Typical-only macros 1.10 x 1.05 late and 0.90 early.
    * - hold corners
      - FF 0.77 V 0 C with OCV alone (no aging credit), and SS as above
+   * - flow hold margin
+     - 10 ps at the fast corner's derates
    * - uncertainty
      - setup 26 ps, hold 8 ps
    * - max transition
@@ -1001,10 +1054,19 @@ west edge for that reason. Timed in func, ``scan_en`` would have to reach all sc
 gates and SRAM enables across the die within a 435 ps budget, so it is held at 0 by case analysis
 there and timed in shift only.
 
+The constraints take their derates from the corner that sign-off names. The flow times the slow
+and fast corners in one session, where a derate holds for every corner, and reads the slow
+corner's. Its hold repair therefore derates the clock paths at the fast corner's 1.05 while it
+runs, so that it repairs the hold that sign-off sees and no more, and then mends any miss at the
+slow corner's own derates. The margin of 10 ps covers the changes of routing, after which the
+worst FF hold landed within 1 ps of the margin (runs 30 and 31).
+
 LVT is the library of synthesis, the clock tree and repair, and SLVT is limited to 25% of cells.
 Leakage recovery after routing moves every data cell with setup slack to spare to the next slower
 flavour of the same footprint (SLVT to LVT, LVT to RVT), keeping 8 ps of setup slack and output
-edges under 55 ps. Clock-tree cells keep their flavour. Cell leakage made up 94.6% of the idle
+edges under 55 ps. Routing leaves the worst setup slack anywhere from 5 to 30 ps in runs of one
+netlist, so where it is under 12 ps the late paths' cells first take the next faster flavour of
+their footprint, and recovery starts from 12 ps. Clock-tree cells keep their flavour. Cell leakage made up 94.6% of the idle
 standard-cell power at SS before this step (run 22), so the idle ratio at SS depends on it. Placed timing at SS, with scan flops, gates, derates and uncertainty, must be
 within 5% of the period (43 ps) before routing starts.
 

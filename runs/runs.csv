@@ -23,3 +23,12 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,notes
 22,601c401+,gds,0.0079,0.000,0.0039,0,0,17988,116692,trunk nets above gates on M5-M7; trunk share 98.8%; 3115 hold buffers; 6 clock pins over 50 ps; equivalence proved
 23,e030666,gds,0.0044,0.000,0.0069,0,0,18144,117281,RTL d2d9ad1 (cold valid bits on the free clock); SRAM clock buffers over 45 um from the tap moved halfway; leakage recovery to RVT on 100780 cells; worst clock edge 46.2 ps; idle ratio 10.51% at SS; equivalence proved
 24,23e6c62,gds,0.0076,0.000,0.0091,0,0,18208,117776,M5-M8 supply via stacks limited to six rows (sign-off DRC M6.W.2 and V7.M7.EN.1 clean); leakage recovery on 101444 cells; worst clock edge 44.6 ps; SLVT 1.45%; trunk share 98.65%
+25,e5b27e4,gds,0.0076,0.000,0.0091,0,0,18209,117796,die and core as plain numbers in the flow settings; the same layout as run 24 cell for cell; 4951 hold buffers
+26,e5b27e4+,gds,0.0080,0.000,0.0039,0,0,18080,116307,hold repaired with the clock paths at the fast corner's derate (margin 5); 3452 hold buffers inserted; FF hold 8.2 ps and SS hold 3.9 ps in the flow; routed setup 29.96 ps before recovery
+27,e5b27e4+,gds,0.0030,0.000,0.0077,0,0,18066,115644,run 26 with M7 straps at 10.8 um and no M5-M8 stacks; 3490 hold buffers inserted; sign-off IR drop 1.41% VDD and 1.30% VSS; sign-off DRC clean on 120 windows
+28,e5b27e4+,gds,-0.0008,-0.001,0.0079,0,0,18037,115609,run 27 with area_per_period 0.5 before placement; timing-driven placement still added 18.07% of area; rejected
+29,e5b27e4+,route,-0.0067,,,0,0,,111980,run 27 with the placement's repairs not kept; 3.2% fewer cells at global route but setup -6.65 ps after detailed routing; rejected
+30,e5b27e4+,gds,0.0075,0.000,0.0097,0,0,18183,117516,hold margin 8 and a second hold pass at the slow corner; routing left 4.99 ps; faster flavours on 3 cells took it to 12.76 ps before recovery; 5264 hold buffers inserted
+31,e5b27e4+,gds,0.0080,0.000,0.0091,0,0,18203,117418,hold margin 9; FF hold 9.1 ps; 5146 hold buffers inserted
+32,e5b27e4+,gds,0.0058,0.000,0.0113,0,0,18211,117763,run 31 with M8 and M9 at a 10.8 um pitch; 5387 hold buffers inserted; flow IR report 1.18% and 1.15% against 1.59% and 1.53% in run 27
+33,68e8bdb,gds,0.0071,0.000,0.0106,0,0,18200,117748,hold margin 10 at the fast corner's derates; M7 straps and M8 and M9 at 10.8 um; 5465 hold cells in the final database; routed setup 14.22 ps before recovery

@@ -1,0 +1,154 @@
+Closure at the fixed outline
+============================
+
+Runs 25 to 33 in ``runs.csv`` close the layout at the outline fixed at RTL freeze. They fix the die
+in the flow settings, count the cells that layout adds by cause, time hold in the flow as sign-off
+does, and restore the margin of the static IR drop. The netlist is the one of RTL d2d9ad1 in every
+run (73,373 cells and 28 macros), and the assertions added later change no netlist. The macros have
+a typical view only, so every slack, power and drop figure that touches them is an estimate.
+
+Outline
+-------
+
+The floorplan took its die from each netlist's cell area times a placement growth of 1.20, so any
+later change of the netlist or that factor could move it. The die and core are now given in the
+flow settings as plain numbers, the figures of run 24 (292.842 x 195.210 um, core 2.16 um in), and
+the floorplan check holds the placed die and core to them. Run 25 rebuilt run 24 from those
+settings and matched it cell for cell (7.61 ps of setup after recovery in both). The locked limits
+hold the die area between 56,900 and 58,100 um2. The square bad input of the floorplan check now
+fails the die and core items too.
+
+Cells added by layout
+---------------------
+
+``make cell-growth`` compares the stage databases with the netlist and classes every added cell by
+its name and the stage that added it. Run 24 (before) and run 33 (after):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - Class
+     - Run 24
+     - Run 33
+     - Added at
+   * - buffers and inverters of timing-driven placement
+     - 26,378
+     - 25,944
+     - global placement
+   * - buffers and inverters of setup repair
+     - 9,881
+     - 9,606
+     - after placement and after the tree
+   * - logic rebuilt by setup repair
+     - 3,130
+     - 4,046
+     - after placement and after the tree
+   * - hold buffers and delay cells
+     - 4,951
+     - 5,465
+     - after the tree and after global routing
+   * - clock tree and SRAM clock buffers
+     - 3,316
+     - 3,295
+     - clock tree
+   * - slew, capacitance and fanout repair
+     - 751
+     - 851
+     - after placement
+   * - port buffers
+     - 154
+     - 153
+     - placement
+   * - standard cells placed, taps and fill aside
+     - 117,776
+     - 117,748
+     -
+
+Timing-driven placement adds the largest class. Its buffers are for setup: at placement 75% of
+them lay on nets of 16 loads or fewer, and 5,278 were inverter pairs on nets of one load. The
+widest trees are the ``scan_en`` tree (1,367 cells in run 33, to 26,949 enables within the 80 ps
+edge limit) and the queue records of the banks (2,652). Two settings were tried against this
+class. A lower price of area against period (``set_opt_config -area_per_period 0.5``, run 28)
+added no less area (18.07% against 17.66%). Placement without its repairs kept (run 29) placed
+3.2% fewer cells at global routing, but the routed design missed setup by 6.65 ps, so the kept
+repairs stay.
+
+Hold at the fast corner
+-----------------------
+
+The flow read the constraints without a corner role, and a derate holds for every corner of a
+session, so the fast corner carried the slow corner's end-of-life late derate of 1.1025 on the
+capture clock of each hold check, where sign-off applies 1.05. On the routed run 24 that difference
+moved the worst FF hold by 0.9 ps, and up to 4.8 ps at other endpoints in the repair after the
+tree. The repair after the tree and after global routing now runs setup at the slow corner's
+derates, hold with the clock paths at 1.05, a second hold pass at the slow corner's derates with
+no margin, and setup again. The final database check judges FF hold the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold derate at FF
+     - Margin
+     - Hold buffers inserted
+     - FF hold after routing
+   * - 25
+     - 1.1025 (as run 24)
+     - 5 ps
+     - 4,951
+     - 9.1 ps (10.0 ps at 1.05)
+   * - 27
+     - 1.05
+     - 5 ps
+     - 3,490
+     - 7.7 ps
+   * - 30
+     - 1.05
+     - 8 ps
+     - 5,264
+     - 9.7 ps
+   * - 31
+     - 1.05
+     - 9 ps
+     - 5,146
+     - 9.1 ps
+   * - 33
+     - 1.05
+     - 10 ps
+     - 5,535
+     - 10.6 ps
+
+At the margin of run 24 the exact derate saved 1,461 hold buffers, but FF hold then ended at
+7.7 ps, below run 24's sign-off figure of 9.7 ps. The worst FF hold after routing lands within about
+1 ps of the margin, on scan inputs whose launching flop and capture flop sit on different leaves,
+so the margin is 10 ps. That costs more buffers than the derate saved, and the block ends with
+more hold cells than run 24 but FF hold held at its level with a derate that sign-off shares.
+
+Routing left the worst setup slack at 4.99 ps in run 30 and at 29.96 ps in run 26, so recovery,
+which keeps 8 ps or the starting figure, would have passed a poor route on to sign-off. Below
+12 ps the late paths' cells now first take the next faster flavour of their footprint. In run 30
+three cells took the slack from 4.99 to 12.76 ps.
+
+Static IR drop
+--------------
+
+Run 24 limited the M5-to-M8 via stacks to six rows of cuts for M6's width rule, and the drop rose
+from 1.22% and 1.06% to 1.85% and 1.70%. The grid now has M7 straps of 0.544 um at a 10.8 um pitch,
+so that each connection joins two crossing layers and no stack needs an M6 pad. With that alone the
+drop was 1.41% and 1.30% (run 27), worst at the histogram and cold-queue macros of the east strip,
+where even the cells read 6 to 7 mV against 1 to 4 mV in the west. The M8 and M9 straps, which
+carry no signals, then went from a 21.6 to a 10.8 um pitch, which doubles the M7-to-M8 crossings
+and the supply pins.
+
+Worst region of the VDD drop map of run 27, in mV, the minimum over 20 um squares (x from 240 um,
+y from 100 um up):
+
+.. code-block:: text
+
+   y 180   5.3  3.7  6.0
+   y 160   6.0  9.7  6.9
+   y 140   6.2  6.2  7.4
+   y 120   6.4  9.9  6.1
+   y 100   7.3  5.5  5.6
+          x 240  260  280
