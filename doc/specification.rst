@@ -1063,7 +1063,7 @@ worst FF hold landed within 1 ps of the margin (runs 30 and 31).
 
 LVT is the library of synthesis, the clock tree and repair, and SLVT is limited to 25% of cells.
 Leakage recovery after routing moves every data cell with setup slack to spare to the next slower
-flavour of the same footprint (SLVT to LVT, LVT to RVT), keeping 8 ps of setup slack and output
+flavour of the same footprint (SLVT to LVT, LVT to RVT), keeping 10 ps of setup slack and output
 edges under 55 ps. Routing leaves the worst setup slack anywhere from 5 to 30 ps in runs of one
 netlist, so where it is under 12 ps the late paths' cells first take the next faster flavour of
 their footprint, and recovery starts from 12 ps. Clock-tree cells keep their flavour. Cell leakage made up 94.6% of the idle

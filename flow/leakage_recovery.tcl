@@ -77,9 +77,11 @@ foreach inst [$block getInsts] {
   lappend candidates $inst
 }
 
-# Setup slack is kept at 8 ps or at its starting value if that is lower, and a cell whose output edge
+# Setup slack is kept at 10 ps or at its starting value if that is lower, and a cell whose output edge
 # is already over 55 ps keeps its flavour, so that the 80 ps data transition limit is not approached.
-set recovery_margin     8
+# Sign-off read 2.9 to 4.3 ps more than the flow's extraction here (runs 24 and 33), and at 8 ps run
+# 33 signed off at 10.9 ps, under run 24's 11.9 ps.
+set recovery_margin     10
 set recovery_slew_limit 55
 set recovery_thresholds {200 140 100 70 50 35 25}
 
