@@ -56,8 +56,7 @@ export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired with the fast corner's own derates (flow/timing_repair.tcl). The worst FF hold after
-# routing came within 1 ps of the margin either way (runs 30 and 31), and sign-off read 0.2 ps less
-# than the flow in run 24, so 10 ps keeps it at run 24's 9.7 ps or better.
+# routing came within about 1 ps of the margin either way (runs 30 and 31).
 export HOLD_SLACK_MARGIN      = 10
 
 # routing layers
