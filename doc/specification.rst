@@ -762,6 +762,45 @@ and its hold is met by arrival with about 3,100 hold buffers for the whole block
 (run 22) instead of about 14,700 (run 10). At the 10 ps margin of the fast corner's derates the
 block takes 5,465, of which 1,455 serve the SRAM inputs (run 33).
 
+The trees of the release layout (``make clock-figures``, extracted wires, both modes alike) have
+these insertion delays, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Sinks
+     - SS
+     - TT
+     - FF
+   * - core_clk registers, min / mean / max
+     - 388.0 / 411.7 / 432.8
+     - 274.5 / 290.9 / 305.7
+     - 216.3 / 232.3 / 248.4
+   * - core_clk SRAMs, min / mean / max
+     - 356.0 / 396.1 / 461.2
+     - 253.1 / 281.8 / 323.5
+     - 203.3 / 226.4 / 257.0
+   * - core_clk gated registers (25,324), mean
+     - 411.7
+     - 290.9
+     - 232.3
+   * - core_clk free-running registers (78), mean
+     - 398.1
+     - 289.5
+     - 236.5
+   * - fab_clk registers, min / mean / max
+     - 73.1 / 73.5 / 74.0
+     - 52.8 / 53.2 / 53.7
+     - 42.8 / 43.3 / 43.7
+
+The skew across the core_clk registers is 44.8 ps at SS and 32.1 ps at FF, and 105.2 ps across
+registers and SRAMs at SS, since the SRAMs are clocked early on purpose. The gated branches arrive
+13.6 ps after the free-running ones on average at SS and 4.2 ps before them at FF, and a single
+pair of a gated and a free-running register can differ by -17.7 to +41.1 ps at SS. The core_clk
+tree has 12 to 15 levels of 3,188 buffers, 102 inverters and 1,476 clock gates, and the fab_clk
+tree 2 levels of 5 buffers.
+
 Resets
 ======
 

@@ -152,3 +152,51 @@ y from 100 um up):
    y 120   6.4  9.9  6.1
    y 100   7.3  5.5  5.6
           x 240  260  280
+
+With the M8 and M9 straps at 10.8 um (run 32, and run 33 with the same grid) the sign-off drop is
+0.88% of VDD and 0.85% of VSS, under run 23's 1.22% and 1.06%. The same region of the release
+layout's map, in mV:
+
+.. code-block:: text
+
+   y 180   4.1  4.0  2.8
+   y 160   3.9  6.2  1.1
+   y 140   3.3  2.2  2.6
+   y 120   3.9  6.1  1.0
+   y 100   3.9  2.7  1.1
+          x 240  260  280
+
+The worst points are still histogram banks 4 and 5 at x = 266 um, which draw their estimated
+power through their M4 pins and the M5 straps over them. The
+sign-off DRC of run 27 passed on its 120 windows with the new vias between M6, M7 and M8.
+
+Sign-off of run 33
+------------------
+
+A whole sign-off run on run 33 passed every check but the lock, which failed because the copy of
+the locked limits beside that clone predated the die-area goal. It ended:
+
+.. code-block:: text
+
+   setup/func/SS   0.01091 ns (at least 0)
+   hold/func/FF    0.010387 ns (at least 0)
+   drop/VDD 0.88286 % (at most 2), 6.18 mV at g_hist[4].u_hist_bank.u_sram.u_macro (266.116, 172.176)
+   goals die_area_um2/min 57166 (at least 56900)
+   SIGNOFF FAIL limestone_rip (not signed off): 29 passed; failed: lock; not applicable: antenna, rebuilt, levels, faults
+
+Hold at FF (10.4 ps) was above run 24's 9.7 ps, but setup at SS (10.9 ps) was 1.0 ps below run
+24's 11.9 ps: leakage recovery had kept 8 ps on the flow's extraction, where sign-off read 2.9 ps
+more, against 4.3 ps in run 24. Recovery now keeps 10 ps, and the release build of the next commit
+took the same routed layout with that floor. Setup at SS rose to 16.1 ps, and hold at FF fell to
+9.5 ps, 0.2 ps under run 24's figure, because the flop ``g_bank[5].u_bank.queue_head[0]`` stayed at LVT (RVT in run 33) and
+its scan output reaches the next scan input sooner. The queue head registers launch the SS
+critical path of the release, bank 9's to its SRAM's address (runs/release_1_0.rst).
+
+Not checked
+-----------
+
+The final database check reads setup 0.9 to 5.0 ps lower than leakage recovery on the same layout
+(runs 27 to 33), because 848 full-adder carry nets have no wires in its extraction and are
+estimated there; it passes, and sign-off extracts on its own. The placement
+buffers of timing-driven placement were not reduced: both settings tried cost setup or saved
+nothing. Survivor 6's margin at the ports is estimated, not proved.
