@@ -82,12 +82,14 @@ release = true
 
 [[fault]]
 name = "scan_order"
+needs = ["build/flow/results/asap7/limestone_rip/base/6_final.v"]
 build = "make -f Makefile -f tests/faults/faults.mk fault-scan-order"
 command = "make scan-shift THREADS=3"
 says = "scan flops are on the chains"
 
 [[fault]]
 name = "trunk_off_layers"
+needs = ["build/flow/results/asap7/limestone_rip/base/6_final.odb"]
 build = "make -f Makefile -f tests/faults/faults.mk fault-trunk-off-layers THREADS=3"
 command = "make trunk-layers THREADS=3"
 says = "of trunk wire on M5 M6 M7"
