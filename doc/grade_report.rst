@@ -1,0 +1,118 @@
+==========================
+limestone-rip grade report
+==========================
+
+limestone-rip is timed to an extended-life grade at 1.15 GHz: setup at SS carries a 5%
+end-of-life slowdown on top of 5% on-chip variation, and hold at FF carries the variation alone,
+with no credit for aging. Every figure below comes from the release runs of commit 2279751 (the
+routed layout of run 33 in ``runs.csv`` with leakage recovery at a 10 ps floor), by the sign-off
+command or by the project's own scripts on the same layout.
+The SRAMs have a typical view only, so figures that touch them are estimates.
+
+Derates
+=======
+
+Both modes, ``func`` and ``shift``, apply the same derates. The constraints take them from the
+corner that sign-off names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 18 18 28
+
+   * - Corner
+     - Cells late, early
+     - Nets late, early
+     - SRAMs late, early
+     - Checks
+   * - SS 0.63 V 100 C
+     - 1.1025, 0.95
+     - 1.05, 0.95
+     - 1.21275, 0.855
+     - setup and hold
+   * - TT
+     - 1.05, 0.95
+     - 1.05, 0.95
+     - 1.155, 0.855
+     - setup and hold
+   * - FF 0.77 V 0 C
+     - 1.05, 0.95
+     - 1.05, 0.95
+     - 1.155, 0.855
+     - setup and hold
+
+The late cell derate at SS is 1.05 for variation times 1.05 for aging. The SRAMs take 10% more in
+each direction because their views are typical only. Uncertainty is 26 ps for setup and 8 ps for
+hold at every corner.
+
+.. list-table:: Worst slack, ps
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +16.1
+     - +155.7
+     - +214.0
+   * - setup, shift
+     - +475.6
+     - +618.7
+     - +686.8
+   * - hold, func
+     - +26.2
+     - +18.1
+     - +9.5
+   * - hold, shift
+     - +26.2
+     - +18.1
+     - +9.5
+
+Transitions
+===========
+
+Data transitions are limited to 80 ps and clock transitions to 50 ps at every corner and mode.
+
+.. list-table:: Worst transition, ps
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Pins
+     - SS
+     - TT
+     - FF
+   * - data pins, sign-off electrical check (limit 80)
+     - 68.0
+     - 48.3
+     - 41.7
+   * - clock tree pins, ``make clock-slew`` (limit 50)
+     - 47.0
+     - 36.8
+     - 33.7
+
+Clock trunks, power and thresholds
+==================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - Figure
+     - Target
+     - Measured
+   * - clock-trunk wire on M5 to M7
+     - at least 95%
+     - 98.83% (``make trunk-layers``)
+   * - idle power over full load, typical
+     - at most 15%
+     - 4.97% (``make idle-power``)
+   * - idle power over full load, SS
+     - at most 15%
+     - 10.25% (``make idle-power``)
+   * - SLVT share of cells
+     - at most 25%
+     - 0.77% (``make slvt-share``)
+   * - static IR drop, VDD and VSS
+     - 2%
+     - 0.88% and 0.85% (sign-off ir check, estimate)
