@@ -129,7 +129,9 @@ DRC windows
 -----------
 
 The deck reads 120 of the die's 600 windows of 9.76 um in a run, drawn by the seed. The windows
-that a run read were found from the centre of each clipped window's shapes on layer 21/0.
+that a run read were found from the centre of each clipped window's shapes on layer 21/0; where two
+centres fell in one square of the grid they count once, so a run may have read up to three more
+windows than listed.
 
 .. list-table::
    :header-rows: 1
