@@ -103,6 +103,14 @@ if {$start_slack < $floor} {
 puts [format "leakage recovery: %d candidate cells, worst setup slack %.2f, floor %.2f" \
   [llength $candidates] $start_slack $floor]
 
+# Hold checks at the fast corner under 14 ps first take slower flavours on their paths (hold_recovery.tcl).
+source $::env(PROJECT_DIR)/flow/hold_recovery.tcl
+set hold_recovery_target 14
+set hold_before [hold_recovery_worst]
+set hold_swapped [hold_recovery $hold_recovery_target $floor $recovery_slew_limit]
+puts [format "hold recovery: %d cells slower, worst fast-corner hold %.2f -> %.2f ps, worst setup slack %.2f" \
+  $hold_swapped $hold_before [hold_recovery_worst] [recovery_worst_slack]]
+
 set total 0
 foreach threshold $recovery_thresholds {
   set swapped {}
@@ -145,3 +153,4 @@ if {[recovery_worst_slack] < $floor} {
   puts [format "leakage recovery: worst setup slack %.2f below the floor %.2f" [recovery_worst_slack] $floor]
 }
 puts "leakage recovery: $total cells in all"
+puts [format "leakage recovery: worst fast-corner hold %.2f ps" [hold_recovery_worst]]
