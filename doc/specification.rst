@@ -1098,7 +1098,10 @@ and fast corners in one session, where a derate holds for every corner, and read
 corner's. Its hold repair therefore derates the clock paths at the fast corner's 1.05 while it
 runs, so that it repairs the hold that sign-off sees and no more, and then mends any miss at the
 slow corner's own derates. The margin of 10 ps covers the changes of routing, after which the
-worst FF hold landed within 1 ps of the margin (runs 30 and 31).
+worst FF hold landed within about 2 ps of the margin (runs 30 to 33). On the routed design, before
+leakage recovery, the cells of every FF hold path under 14 ps, the launching flop included, take the
+next slower flavour of their footprint where setup at SS keeps 10 ps, so that the scan hops from
+QN to SI that routing left nearest the margin gain hold without new cells or wires (run 34).
 
 LVT is the library of synthesis, the clock tree and repair, and SLVT is limited to 25% of cells.
 Leakage recovery after routing moves every data cell with setup slack to spare to the next slower

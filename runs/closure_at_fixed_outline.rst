@@ -192,6 +192,70 @@ took the same routed layout with that floor. Setup at SS rose to 16.1 ps, and ho
 its scan output reaches the next scan input sooner. The queue head registers launch the SS
 critical path of the release, bank 9's to its SRAM's address (runs/release_1_0.rst).
 
+Hold recovery and the release (runs 34 and 35)
+----------------------------------------------
+
+The release candidate's final database had 43 FF hold paths under 14 ps, and each of the 40 worst,
+which were listed, ended at a scan input, a hop from one flop's QN to the next flop's SI; of the three worst, two had
+nothing between the flops and one a pair of setup repair's inverters. Read in the flow on extracted
+wires with the fast corner's derate, the worst was 9.59 ps, against 9.5 ps at sign-off. Hold repair
+had given these paths 10 ps before routing. Before either recovery step the worst was 8.05 ps, and
+leakage recovery, which moves cells by setup slack alone, raised it to 9.59 ps.
+
+A step of the final stage (flow/hold_recovery.tcl) now runs ahead of leakage recovery: the cells on
+each FF hold path under 14 ps, the launching flop included, take the next slower flavour of their
+footprint where setup at SS keeps the 10 ps floor and the cell's output edge stays under 55 ps,
+for up to three rounds. It adds no cell and no wire. Run 34 is the same routed layout as run 33:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Run 33 (release candidate 2279751)
+     - Run 34 (release 1.0, 7f680be)
+     - Run 24
+   * - cells moved by hold recovery
+     - none
+     - 642 (603, 35 and 4 in three rounds)
+     - none
+   * - cells moved by leakage recovery
+     - 100,810
+     - 100,151
+     - 101,444 (8 ps floor)
+   * - FF hold in the flow, before and after leakage recovery
+     - 8.05, 9.59 ps
+     - 10.79, 11.96 ps
+     -
+   * - FF hold at sign-off
+     - 9.5 ps
+     - 12.2 ps
+     - 9.7 ps
+   * - setup at SS at sign-off
+     - 16.1 ps
+     - 16.1 ps
+     - 11.9 ps
+   * - idle ratio at SS, typical
+     - 10.25%, 4.97%
+     - 10.25%, 4.97%
+     - 10.54%, 5.01%
+
+The launching flops of the worst hops of run 33 (``g_bank[5].u_bank.queue_head[0]``,
+``g_bank[6].u_bank.stage4_fields[38]``, ``g_bank[13].u_bank.stage4_sample``) took RVT. Tried
+after leakage recovery instead, the step moved 7 cells and reached 10.63 ps, because leakage
+recovery had spent the setup slack that the flops' own swaps need; that order was not taken. The
+worst FF hold of run 34 is the scan hop into ``u_hist_xbar.head_valid[4]`` (12.2 ps), whose
+launching flop keeps LVT for setup.
+
+Run 35 rebuilt run 34 from the tree on with a hold margin of 8 ps instead of 10: the tree's hold
+repair inserted 2,430 buffers instead of 2,532, hold recovery moved 655 cells, and the final
+database had 117,520 cells (228 fewer) with 11.06 ps of FF hold in the flow (0.9 ps less). The
+margin stays at 10 ps: the saving is under 0.2% of the cells, and run 24's count of 4,951 hold
+cells is not reached either way.
+
+A clean checkout of 7f680be then passed ``make signoff`` and ``signoff run --release``, both
+SIGNOFF PASS (runs/release_1_0.rst).
+
 Not checked
 -----------
 

@@ -32,3 +32,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,notes
 31,e5b27e4+,gds,0.0080,0.000,0.0091,0,0,18203,117418,hold margin 9; FF hold 9.1 ps; 5146 hold buffers inserted
 32,e5b27e4+,gds,0.0058,0.000,0.0113,0,0,18211,117763,run 31 with M8 and M9 at a 10.8 um pitch; 5387 hold buffers inserted; flow IR report 1.18% and 1.15% against 1.59% and 1.53% in run 27
 33,68e8bdb,gds,0.0071,0.000,0.0106,0,0,18200,117748,hold margin 10 at the fast corner's derates; M7 straps and M8 and M9 at 10.8 um; 5465 hold cells in the final database; routed setup 14.22 ps before recovery
+34,7f680be,gds,0.0071,0.000,0.0120,0,0,18200,117748,run 33's routed layout; hold recovery before leakage recovery moved 642 cells on FF hold paths under 14 ps to a slower flavour; flow FF hold 9.59 -> 11.96 ps (8.05 before either recovery); setup after recovery 10.01 ps as in run 33
+35,7f680be+,gds,0.0062,0.000,0.0111,0,0,18194,117520,run 34 with hold margin 8 (command line); 2430 hold buffers at the tree against 2532; hold recovery moved 655 cells; flow FF hold 11.06 ps; not taken: 228 fewer cells for 0.9 ps less hold
