@@ -2,11 +2,12 @@
 limestone-rip grade report
 ==========================
 
-limestone-rip is timed to an extended-life grade at 1.15 GHz: setup at SS carries a 5%
+limestone-rip is signed off to an extended-life grade at 1.15 GHz: setup at SS carries a 5%
 end-of-life slowdown on top of 5% on-chip variation, and hold at FF carries the variation alone,
-with no credit for aging. Every figure below comes from the release runs of commit 2279751 (the
-routed layout of run 33 in ``runs.csv`` with leakage recovery at a 10 ps floor), by the sign-off
-command or by the project's own scripts on the same layout.
+with no credit for aging. Every figure below comes from the release runs of commit 7f680be (run 34
+in ``runs.csv``: the routed layout of run 33 with hold recovery and leakage recovery at a 10 ps
+floor), which ended in SIGNOFF PASS, by the sign-off command or by the project's own scripts on the
+same layout.
 The SRAMs have a typical view only, so figures that touch them are estimates.
 
 Derates
@@ -62,12 +63,12 @@ hold at every corner.
      - +686.8
    * - hold, func
      - +26.2
-     - +18.1
-     - +9.5
+     - +21.6
+     - +12.2
    * - hold, shift
      - +26.2
-     - +18.1
-     - +9.5
+     - +21.6
+     - +12.2
 
 Transitions
 ===========

@@ -152,7 +152,7 @@ Hold margin
 
 Flat timing across levels reads hold a few picoseconds worse than the block alone, because the
 parent's clock tree and its on-chip variation reach into the block's paths. The block's worst
-hold is 9.5 ps at FF. A parent that times the block by its models should leave at least
+hold is 12.2 ps at FF. A parent that times the block by its models should leave at least
 6 ps of hold at every port, and a flat run of the two levels is the final word.
 
 Supply and IR drop
