@@ -4,16 +4,16 @@ limestone_rip,bench_idle_start_ns,9011
 limestone_rip,bench_samples_per_cycle,2
 limestone_rip,bench_workload_end_ns,8639.5
 limestone_rip,bench_workload_start_ns,1512.5
-limestone_rip,cell_area_um2,18209.1
+limestone_rip,cell_area_um2,18199.6
 limestone_rip,core_area_um2,55076
 limestone_rip,die_area_um2,57165.7
 limestone_rip,excepted_endpoints,276
 limestone_rip,exceptions,18
-limestone_rip,hold_slack_ns,0.009719
+limestone_rip,hold_slack_ns,0.012247
 limestone_rip,max_delays_ns,0.869
 limestone_rip,period_ns,0.869
-limestone_rip,power_mw,122.922
-limestone_rip,setup_slack_ns,0.011899
+limestone_rip,power_mw,123.066
+limestone_rip,setup_slack_ns,0.016138
 limestone_rip,synth_cells,73373
 limestone_rip,timed_endpoints,108474
-limestone_rip,wire_length_um,864661
+limestone_rip,wire_length_um,866172
