@@ -2,7 +2,7 @@
 # its procedures. The hold checks nearest to the margin at the fast corner are scan hops from one
 # flop's QN to the next flop's SI, with no logic between them or a pair of setup repair's inverters.
 # Routing left a few of them under the margin that hold repair gave them before routing (9.6 ps against
-# 10 in the release layout). The cells on such a path, the launching flop included, take the next
+# 10 in the layout of run 33). The cells on such a path, the launching flop included, take the next
 # slower threshold flavour of the same footprint where the slow corner's setup slack allows it, so that
 # the wires stay as they are. This comes before leakage recovery, which would otherwise spend the setup
 # slack that a launching flop needs for its own swap.
