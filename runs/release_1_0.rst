@@ -27,9 +27,10 @@ Runs
        first run
      - SIGNOFF PASS: 31 checks passed (antenna, rebuilt and levels not applicable), the four faults
        among them, and the record check held the figures within 2% of runs/signoff.csv
-   * - ``signoff run ... --only drc --seed N``, N = 1 to 5, on the same build
-     - all five passed with no violation (91,224 to 92,578 markers of rules that stock blocks
-       break, which the deck does not judge), 1,700 to 1,822 s each at -j 3
+   * - ``signoff run ... --only drc --seed N``, N = 1 to 8, on the same build
+     - all eight passed with no violation (91,224 to 93,883 markers of rules that stock blocks
+       break, which the deck does not judge); seeds 1 to 5 took 1,700 to 1,822 s each at -j 3,
+       seeds 6 to 8 1,066 to 1,106 s at -j 5
    * - ``signoff run ... --only size,placement,routing,power,slack,constrained,exceptions --record``
        on the same build
      - 7 checks passed, and the command wrote their 13 figures to runs/signoff.csv, the record
@@ -195,10 +196,22 @@ windows than listed. All runs below read the release build.
      - 119
      - 24
      - 0
+   * - seed6
+     - 120
+     - 12
+     - 0
+   * - seed7
+     - 119
+     - 15
+     - 0
+   * - seed8
+     - 119
+     - 10
+     - 0
    * - together
-     - 346 (58%)
+     - 383 (64%)
      -
      - 0
 
-Each seed read as many windows, and as many not read before, as it did on the build of the
-release candidate (commit 2279751).
+Seeds 1 to 5 read as many windows, and as many not read before, as they did on the build of the
+release candidate (commit 2279751). Seeds 6 to 8 added 37 windows, so further seeds add little.
