@@ -282,8 +282,8 @@ Reset values are those after a core reset, and an AHB reset alone changes none o
    * - 0x0000
      - ID
      - RO
-     - 0x4C520100
-     - block identifier, answered by the slave
+     - 0x4C520101
+     - block identifier and release, answered by the slave (0x4C520100 in release 1.0)
    * - 0x0004
      - CONTROL
      - RW
@@ -349,6 +349,11 @@ Reset values are those after a core reset, and an AHB reset alone changes none o
      - RO
      - 0
      - records pushed into the cold queue, wraps at 2^32
+   * - 0x0038
+     - COLD_LEVEL
+     - RO
+     - 0
+     - [9:0] level of the cold queue, [25:16] its high-water mark (release 1.1; unmapped in 1.0)
    * - 0x0100 + 4r
      - BUDGET[r], r = 0 to 63
      - RW
@@ -356,6 +361,66 @@ Reset values are those after a core reset, and an AHB reset alone changes none o
      - [11:0] budget of region r, in ticks
 
 The STATUS reset value is the value read once the init walk after the reset has ended.
+
+.. list-table:: ID
+   :header-rows: 1
+   :widths: 10 18 12 60
+
+   * - Bits
+     - Field
+     - Value
+     - Meaning
+   * - 31:16
+     - block
+     - 0x4C52
+     - the block, "LR" in ASCII
+   * - 15:8
+     - major
+     - 0x01
+     - major release of the register map; a major release may move or remove registers
+   * - 7:0
+     - minor
+     - 0x01
+     - minor release; a minor release only adds registers or fields (0x00 release 1.0, 0x01
+       release 1.1, which adds COLD_LEVEL and STATUS_CLEAR bit 16)
+
+.. list-table:: COLD_LEVEL (release 1.1)
+   :header-rows: 1
+   :widths: 10 18 12 60
+
+   * - Bits
+     - Field
+     - Reset
+     - Function
+   * - 9:0
+     - level
+     - 0
+     - records held by the cold queue, as registered at the last cold clock edge before the core
+       performs the read, 0 to 515
+   * - 25:16
+     - mark
+     - 0
+     - highest level since the last clear of the mark or the last core reset
+
+The level is the number of records that have entered the cold queue and have not yet been taken
+at the cold port: the records in the queue's two macros (0 to 512) and those in its output stage,
+which are a macro read in flight and up to three output slots, the record presented on the cold
+port included. A record counts from the edge at which it enters the queue (counted in COLD_COUNT)
+to the edge at which it is taken with ``cold_valid`` and ``cold_ready`` high. The limestone-rip
+specification, section Cold-queue level, derives the bound of 515.
+
+The level and the mark are registers of the cold clock. At each of its edges they take the level
+held just before the edge, so the level read lags the queue by one or two core cycles, and equals it
+once no record has entered or left for two cycles: the cold clock runs for at least one edge after
+each push and pop. A read returns the level and the mark as registered at one edge, and the mark is
+never below the level read with it.
+A write of 1 to STATUS_CLEAR bit 16 clears the mark: it sets the mark to the level at the edge that
+takes the clear, which is at most three core cycles after the core performs the write and before
+any later access is performed. When a clear, a push and a pop meet at one edge, the mark becomes
+the level before that edge's push and pop, and the push and the pop count at the next edge like any
+other change, so the mark then reads the larger of the two levels. A core reset sets the level and
+the mark to 0. An AHB reset alone changes neither, and a clear that the AHB reset abandons before the
+core performs it has no effect.
 
 .. list-table:: CONTROL
    :header-rows: 1
@@ -432,6 +497,9 @@ completes with OKAY.
    * - STATUS_CLEAR
      - 6
      - clears STATUS.parity_error
+   * - STATUS_CLEAR
+     - 16
+     - clears COLD_LEVEL.mark to the level at that time (release 1.1)
    * - HIST_CLEAR
      - 0
      - clears the counter at HIST_INDEX, then HIST_INDEX increments modulo 2,048

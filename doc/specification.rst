@@ -643,6 +643,40 @@ The record is the rebuilt page number, its region, the cause (0 reuse, 1 idle), 
 the sample (0 for an idle report) and an epoch field, which is now[12:11] as read by the bank
 operation that made the report.
 
+Cold-queue level
+================
+
+Release 1.1 adds COLD_LEVEL, which firmware reads to size its drain of the cold port and to tell a
+slow consumer (a level that stays high) from a burst of idle reports (a high mark with a low level).
+The level counts the records that have entered ``lr_cold_queue`` and have not been taken at the cold
+port: those stored in the two macros, write pointer minus read pointer (0 to 512, since a push
+needs a free slot), and those in the output stage. A record leaves the macros when its read issues.
+It is then a read in flight for one cycle and occupies one of the three output slots from the next
+edge, slot 0 being the record on the port. A read issues only while the slots in use plus the read
+in flight are fewer than three, so the output stage holds at most three records and the level is
+at most 515, which fits the field's 10 bits.
+
+The level is formed from registers alone (the pointers, the read in flight and the slot valid
+bits) and registered at each cold clock edge. At the same edge the mark takes the larger of itself
+and that level, or the level alone when a clear is pending. Pushes and pops happen only at cold
+clock edges, and the cold clock always runs for at least one edge after a push or a pop, since the
+queue or the collector is then busy, so the registered level catches up with the queue and the mark
+sees every level the queue holds for a cycle or longer.
+
+A clear is a toggle register in the core's configuration logic (configuration clock), flipped by a
+write of STATUS_CLEAR bit 16, and compared with a copy that the cold queue takes at each cold clock
+edge. Both clocks are gated branches of core_clk, so this is no crossing. While the two differ the
+cold queue reports itself busy, so the cold clock's enable rises at the next edge and the following
+cold edge takes the clear: at most three core cycles after the write is performed. A later access
+reaches the core only after the write's acknowledge has crossed to the fabric clock and a new
+request has crossed back, which takes more than three core cycles, so a read that follows a
+completed clear never sees the old mark.
+
+ID (0x0000) reads {16'h4C52, major, minor}: "LR" in ASCII, then the major and minor release of the
+register map, 8 bits each. A minor release only adds registers or fields, and a major release may
+move or remove them. Release 1.0 reads 0x4C520100 and release 1.1, which adds COLD_LEVEL and
+STATUS_CLEAR bit 16, reads 0x4C520101.
+
 Freeze and drain
 ================
 
