@@ -154,3 +154,4 @@ include checks.mk
 include handoff/handoff.mk
 include checks/assertions.mk
 include formal/formal.mk
+include eco/eco.mk

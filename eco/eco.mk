@@ -1,0 +1,145 @@
+# Release 1.1 is built from a patched copy of the sources and its own work folder, so that release
+# 1.0's results and its synthesized netlist stay as they are.
+# a second copy may be built beside it (ECO_DIR=eco_bench), and sign-off reads it with -D eco_dir=...
+ECO_DIR     ?= eco
+ECO_HOME     = $(shell mkdir -p build && realpath build)/$(ECO_DIR)
+ECO_SRC      = $(ECO_HOME)/src
+ECO_WORK     = $(ECO_HOME)/flow
+ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
+ECO_RESULTS  = $(ECO_WORK)/results/asap7/$(DESIGN)/base
+ECO_LOGS     = $(ECO_WORK)/logs/asap7/$(DESIGN)/base
+ECO_REPORTS  = $(ECO_WORK)/reports/asap7/$(DESIGN)/base
+ECO_CONFIG   = signoff/limestone_rip_1_1.toml
+# the copy's own make, with the ECO's work folder
+ECO_MAKE     = $(MAKE) --no-print-directory -C $(ECO_SRC) WORK_HOME=$(ECO_WORK) THREADS=$(THREADS)
+ECO_COPY_OUT = --exclude=./build --exclude=./.git --exclude=./.ci
+
+.PHONY: eco-src eco-synth
+
+# The copy is made afresh and written over the old one file by file where the content differs, so that
+# the dates of unchanged files stay. Paths in the copy's design description are made relative to the
+# project's root, from which sign-off runs.
+eco-src:
+	rm -rf $(ECO_HOME)/src.new
+	mkdir -p $(ECO_HOME)/src.new $(ECO_SRC)
+	tar -c $(ECO_COPY_OUT) -f - . | tar -x -C $(ECO_HOME)/src.new
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_HOME)/src.new -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 eco/design_paths.py $(ECO_HOME)/src.new/design.json build/$(ECO_DIR)/src
+	rsync -a --checksum --delete --exclude=/build $(ECO_HOME)/src.new/ $(ECO_SRC)/
+	rm -rf $(ECO_HOME)/src.new
+
+# synthesis of the patched RTL, by the copy's own synthesis rule
+eco-synth: eco-src
+	$(ECO_MAKE) synth
+
+# Each step of the ECO is redone when the content of its inputs changes. A step's inputs are listed in
+# a checksum file that is rewritten only when it differs.
+ECO_START_DB  = $(RESULTS_DIR)/6_final.odb
+ECO_START_DEF = $(RESULTS_DIR)/6_final.def
+ECO_NETLIST   = $(ECO_RESULTS)/1_2_yosys.v
+ECO_RECORD    = $(ECO_REPORTS)/eco
+ECO_LEFS      = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS)
+
+# registers whose next state the patch changes, from the RTL difference
+ECO_CHANGED = u_ahb_slave.hrdata_q[[]0]* u_csr_core.rdata_q[[][0-9]]* u_csr_core.rdata_q[[]1[6-9]]* \
+              u_csr_core.rdata_q[[]2[0-5]]* u_csr_core.decode_error* u_clock_control.cold_enable_q*
+
+define eco_inputs
+	mkdir -p $(dir $@)
+	{ sha1sum $(1); echo '$(2)'; } > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+endef
+
+ECO_SESSION = ECO_RECORD=$(ECO_RECORD) ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl ECO_SDC=constraints/func.sdc \
+              ECO_LIBS_slow="$(CHECK_LIBS_slow)" ECO_LIBS_fast="$(CHECK_LIBS_fast)" \
+              ECO_RC_SETTINGS=$(PLATFORM_DIR)/setRC.tcl ECO_START_SPEF=$(RESULTS_DIR)/6_final.spef ECO_ROUTING=flow/global_route.tcl \
+              MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M5 \
+              FASTROUTE_TCL=$(CURDIR)/flow/routing.tcl ECO_DONT_USE="$(FLOW_DONT_USE)"
+
+.PHONY: eco eco-plan eco-insert eco-repair eco-route eco-src eco-synth
+
+$(ECO_RESULTS)/eco_plan.inputs: FORCE
+	$(call eco_inputs,$(SYNTH_NETLIST) $(ECO_NETLIST) eco/cones.py,$(ECO_CHANGED))
+
+$(ECO_RESULTS)/eco_plan.tcl: $(ECO_RESULTS)/eco_plan.inputs
+	mkdir -p $(ECO_RECORD)
+	python3 eco/cones.py --start $(SYNTH_NETLIST) --new $(ECO_NETLIST) --lef $(ECO_LEFS) \
+	  --changed $(ECO_CHANGED) --plan $@ --report $(ECO_RECORD)/plan.txt
+
+$(ECO_RESULTS)/eco_1_insert.inputs: FORCE
+	$(call eco_inputs,$(ECO_START_DB) $(ECO_RESULTS)/eco_plan.tcl eco/insert_cones.tcl)
+
+$(ECO_RESULTS)/eco_1_insert.odb: $(ECO_RESULTS)/eco_1_insert.inputs
+	mkdir -p $(ECO_RECORD) $(ECO_LOGS)
+	$(ECO_SESSION) ECO_START_DB=$(ECO_START_DB) ECO_OUT_DB=$@ \
+	  $(OPENROAD_EXE) -threads $(THREADS) -exit eco/insert_cones.tcl > $(ECO_LOGS)/eco_1_insert.log 2>&1 || \
+	  { tail -5 $(ECO_LOGS)/eco_1_insert.log; exit 1; }
+	tail -1 $(ECO_LOGS)/eco_1_insert.log
+
+ECO_MARGINS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10
+
+$(ECO_RESULTS)/eco_2_repair.inputs: FORCE
+	$(call eco_inputs,$(ECO_RESULTS)/eco_1_insert.odb $(RESULTS_DIR)/6_final.spef eco/repair.tcl flow/routing.tcl constraints/func.sdc,$(ECO_MARGINS))
+
+$(ECO_RESULTS)/eco_2_repair.odb: $(ECO_RESULTS)/eco_2_repair.inputs
+	$(ECO_SESSION) $(ECO_MARGINS) ECO_IN_DB=$(ECO_RESULTS)/eco_1_insert.odb ECO_OUT_DB=$@ \
+	  ECO_OUT_GUIDES=$(ECO_RESULTS)/eco_2_repair.guide \
+	  $(OPENROAD_EXE) -threads $(THREADS) -exit eco/repair.tcl > $(ECO_LOGS)/eco_2_repair.log 2>&1 || \
+	  { tail -5 $(ECO_LOGS)/eco_2_repair.log; exit 1; }
+	grep -E '^(eco repair|FAIL)' $(ECO_LOGS)/eco_2_repair.log || true
+
+eco-plan: eco-synth
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/eco_plan.tcl
+
+eco-insert: eco-plan
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/eco_1_insert.odb
+
+eco-repair: eco-insert
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/eco_2_repair.odb
+
+# the platform's fill cells, as the flow's fill step takes them
+ECO_FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+                   DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+$(ECO_RESULTS)/eco_3_route.inputs: FORCE
+	$(call eco_inputs,$(ECO_RESULTS)/eco_2_repair.odb $(ECO_RESULTS)/eco_2_repair.guide eco/route.tcl flow/routing.tcl,$(ECO_FILL_CELLS))
+
+$(ECO_RESULTS)/eco_3_route.odb: $(ECO_RESULTS)/eco_3_route.inputs
+	$(ECO_SESSION) ECO_IN_DB=$(ECO_RESULTS)/eco_2_repair.odb ECO_IN_GUIDES=$(ECO_RESULTS)/eco_2_repair.guide \
+	  ECO_ROUTING_LAYERS=flow/routing.tcl FILL_CELLS="$(ECO_FILL_CELLS)" ECO_OUT_DB=$@ \
+	  $(OPENROAD_EXE) -threads $(THREADS) -exit eco/route.tcl > $(ECO_LOGS)/eco_3_route.log 2>&1 || \
+	  { tail -5 $(ECO_LOGS)/eco_3_route.log; exit 1; }
+	grep -E 'DRT-0199|Number of violations' $(ECO_LOGS)/eco_3_route.log | tail -2
+
+eco-route: eco-repair
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/eco_3_route.odb
+
+# final views, and the merged GDS by the flow's own rule in the ECO's work folder
+ECO_ORFS = $(MAKE) --no-print-directory -C $(ECO_WORK) -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_WORK) FLOW_HOME=$(FLOW_HOME) \
+           PROJECT_DIR=$(ECO_SRC) NUM_BANKS=$(NUM_BANKS) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+$(ECO_RESULTS)/eco_4_finish.inputs: FORCE
+	$(call eco_inputs,$(ECO_RESULTS)/eco_3_route.odb eco/finish.tcl)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/eco_4_finish.inputs
+	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
+	ECO_IN_DB=$(ECO_RESULTS)/eco_3_route.odb ECO_RESULTS=$(ECO_RESULTS) \
+	  ECO_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD_EXE) -threads $(THREADS) -exit eco/finish.tcl > $(ECO_LOGS)/eco_4_finish.log 2>&1 || \
+	  { tail -5 $(ECO_LOGS)/eco_4_finish.log; exit 1; }
+	cp constraints/func.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-gds > $(ECO_LOGS)/eco_4_gds.log 2>&1 || { tail -5 $(ECO_LOGS)/eco_4_gds.log; exit 1; }
+
+# the ECO layout of release 1.1, from the release 1.0 database that `make gds` builds
+eco: gds eco-route
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+# the frozen exceptions of the ECO's sign-off configuration, from the ECO record
+.PHONY: eco-except
+eco-except:
+	python3 eco/frozen_except.py $(ECO_CONFIG) $(ECO_RECORD) $(ECO_RESULTS)/eco_plan.tcl
