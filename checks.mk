@@ -5,7 +5,7 @@ DOCS           = $(wildcard doc/*.rst runs/*.rst README.rst)
 
 .PHONY: ci docs function early
 
-ci: docs function place early check check-bad gds flow-check flow-check-bad equiv handoff-check-bad
+ci: docs function eco-function place early check check-bad gds flow-check flow-check-bad equiv handoff-check-bad
 
 docs:
 	for file in $(DOCS); do python3 -m docutils --halt=warning $$file /dev/null || exit 1; done
@@ -160,10 +160,16 @@ RECOVERY_START = $(RESULTS_DIR)/6_1_fill.def
 $(RECOVERY_START): $(RESULTS_DIR)/6_1_fill.odb
 	DESIGN_DEF=$@ DESIGN_ODB=$< $(OPENROAD_EXE) -exit flow/write_def.tcl > $(LOG_DIR)/6_1_fill_def.log
 
+# Release 1.0 and the ECO of release 1.1 are signed off side by side, each run at four threads.
+.PHONY: signoff-release
 signoff: gds $(RECOVERY_START)
+	$(MAKE) --no-print-directory -k -j 2 signoff-release eco-signoff
+
+signoff-release: gds $(RECOVERY_START)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
-	$(MAKE) -k own-checks own-checks-bad xcheck xcheck-bad handoff-check handoff-check-bad assertions-bad formal formal-bad || status=1; \
+	$(MAKE) -k ECO_WITH_HANDOFF= own-checks own-checks-bad xcheck xcheck-bad handoff-check handoff-check-bad \
+	  assertions-bad formal formal-bad || status=1; \
 	exit $$status
 
 include checks/clock_figures.mk

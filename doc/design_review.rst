@@ -294,3 +294,56 @@ reach), because saturation cannot be reached from reset in a bounded run.
        windows, not to the cycle, so no bench test can fail on it. Its cost is idle clock power,
        which the idle power script measures.
      - none; listed as a survivor that the specification's windows allow
+
+Release 1.1 change
+==================
+
+The plan for release 1.1 (COLD_LEVEL as a functional ECO on the routed database of release 1.0) was
+reviewed before the work began, and the findings below come from that review. The release 1.1 run
+record gives the figures of each covering run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - An incremental route also moves neighbouring nets and clock-trunk wires, so a bound on
+       rerouted nets taken from the patch alone fails, and moved trunks shift clock arrival on
+       release paths that keep only 16 ps of setup and 12 ps of FF hold.
+     - serious
+     - Every rerouted net is counted, the trunk nets among them are listed, and the bound on
+       rerouted nets is derived from the nets whose pins the ECO changes plus the router's
+       neighbours. The whole design is timed again at every corner and mode.
+     - the ECO's sign-off run (frozen figures, slack at every corner and mode)
+   * - E2
+     - Running DRC seeds until every window with an ECO cell has been read may never end, since
+       the sample favours windows with more wire and late seeds add 10 to 15 new windows each.
+     - serious
+     - A stated number of further seeds (eight) on the ECO layout, and the run record lists the
+       windows with an ECO cell or a rerouted wire that were read and those that were not.
+     - DRC seed runs on the ECO layout
+   * - E3
+     - Repair on the new paths upsizes a start flop that loads them, legalization moves it, and the
+       frozen placement item fails. Removed dead gates fail it as well.
+     - moderate
+     - Start cells are dont_touch during repair and locked around every legalization, and the
+       removed gates are listed under the frozen exceptions.
+     - frozen check of the ECO's sign-off run (no start cell moved or resized)
+   * - E4
+     - Synthesizing the ECO through the release rule overwrites release 1.0's synthesized netlist,
+       so release 1.0's equivalence fails and its next build uses the patched netlist.
+     - moderate
+     - The ECO builds in its own work folder from a patched copy of the sources, and every script
+       that it runs is given that copy.
+     - a clean-checkout ``make signoff`` that signs off release 1.0 after building the ECO
+   * - E5
+     - With only lock, design and bench in CI, one surviving mutant in the new logic drops the
+       count to 25 of 30, under the bar, and lands unseen.
+     - moderate
+     - CI runs lock, design, bench, coverage and mutants on the ECO configuration as well.
+     - CI (``make ci``)

@@ -11,7 +11,7 @@ ECO_LOGS     = $(ECO_WORK)/logs/asap7/$(DESIGN)/base
 ECO_REPORTS  = $(ECO_WORK)/reports/asap7/$(DESIGN)/base
 ECO_CONFIG   = signoff/limestone_rip_1_1.toml
 # the copy's own make, with the ECO's work folder
-ECO_MAKE     = $(MAKE) --no-print-directory -C $(ECO_SRC) WORK_HOME=$(ECO_WORK) THREADS=$(THREADS)
+ECO_MAKE     = $(MAKE) --no-print-directory -C $(ECO_SRC) WORK_HOME=$(ECO_WORK) THREADS=$(THREADS) ECO_COPY=1
 ECO_COPY_OUT = --exclude=./build --exclude=./.git --exclude=./.ci
 
 .PHONY: eco-src eco-synth
@@ -56,11 +56,11 @@ endef
 
 ECO_SESSION = ECO_RECORD=$(ECO_RECORD) ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl ECO_SDC=constraints/func.sdc \
               ECO_LIBS_slow="$(CHECK_LIBS_slow)" ECO_LIBS_fast="$(CHECK_LIBS_fast)" \
-              ECO_RC_SETTINGS=$(PLATFORM_DIR)/setRC.tcl ECO_START_SPEF=$(RESULTS_DIR)/6_final.spef ECO_ROUTING=flow/global_route.tcl \
+              ECO_RC_SETTINGS=$(PLATFORM_DIR)/setRC.tcl ECO_START_SPEF=$(ECO_RESULTS)/eco_2_start.spef ECO_ROUTING=flow/global_route.tcl \
               MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M5 \
               FASTROUTE_TCL=$(CURDIR)/flow/routing.tcl ECO_DONT_USE="$(FLOW_DONT_USE)"
 
-.PHONY: eco eco-plan eco-insert eco-repair eco-route eco-src eco-synth
+.PHONY: eco eco-plan eco-insert eco-repair eco-route eco-timing eco-src eco-synth
 
 $(ECO_RESULTS)/eco_plan.inputs: FORCE
 	$(call eco_inputs,$(SYNTH_NETLIST) $(ECO_NETLIST) eco/cones.py,$(ECO_CHANGED))
@@ -80,12 +80,14 @@ $(ECO_RESULTS)/eco_1_insert.odb: $(ECO_RESULTS)/eco_1_insert.inputs
 	  { tail -5 $(ECO_LOGS)/eco_1_insert.log; exit 1; }
 	tail -1 $(ECO_LOGS)/eco_1_insert.log
 
-ECO_MARGINS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10
+ECO_MARGINS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_TAP_BUFFER=BUFx4_ASAP7_75t_L ECO_TAP_DISTANCE_NM=5000
 
 $(ECO_RESULTS)/eco_2_repair.inputs: FORCE
-	$(call eco_inputs,$(ECO_RESULTS)/eco_1_insert.odb $(RESULTS_DIR)/6_final.spef eco/repair.tcl flow/routing.tcl constraints/func.sdc,$(ECO_MARGINS))
+	$(call eco_inputs,$(ECO_RESULTS)/eco_1_insert.odb $(RESULTS_DIR)/6_final.spef eco/spef_without.py eco/repair.tcl eco/restore_pins.tcl flow/routing.tcl constraints/func.sdc,$(ECO_MARGINS))
 
 $(ECO_RESULTS)/eco_2_repair.odb: $(ECO_RESULTS)/eco_2_repair.inputs
+	python3 eco/spef_without.py $(RESULTS_DIR)/6_final.spef $(ECO_RECORD)/touched_nets.txt \
+	  $(ECO_RESULTS)/eco_2_start.spef
 	$(ECO_SESSION) $(ECO_MARGINS) ECO_IN_DB=$(ECO_RESULTS)/eco_1_insert.odb ECO_OUT_DB=$@ \
 	  ECO_OUT_GUIDES=$(ECO_RESULTS)/eco_2_repair.guide \
 	  $(OPENROAD_EXE) -threads $(THREADS) -exit eco/repair.tcl > $(ECO_LOGS)/eco_2_repair.log 2>&1 || \
@@ -118,28 +120,89 @@ $(ECO_RESULTS)/eco_3_route.odb: $(ECO_RESULTS)/eco_3_route.inputs
 eco-route: eco-repair
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/eco_3_route.odb
 
+# Setup, hold and slew repaired once more on the routed layout's extracted wires, with the start held,
+# and the changes routed.
+$(ECO_RESULTS)/eco_4_timing.inputs: FORCE
+	$(call eco_inputs,$(ECO_RESULTS)/eco_3_route.odb eco/post_route.tcl eco/restore_pins.tcl,$(ECO_MARGINS) $(ECO_FILL_CELLS))
+
+$(ECO_RESULTS)/eco_4_timing.odb: $(ECO_RESULTS)/eco_4_timing.inputs
+	$(ECO_SESSION) $(ECO_MARGINS) ECO_IN_DB=$(ECO_RESULTS)/eco_3_route.odb \
+	  ECO_IN_GUIDES=$(ECO_RESULTS)/eco_2_repair.guide ECO_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  FILL_CELLS="$(ECO_FILL_CELLS)" ECO_OUT_DB=$@ \
+	  $(OPENROAD_EXE) -threads $(THREADS) -exit eco/post_route.tcl > $(ECO_LOGS)/eco_4_timing.log 2>&1 || \
+	  { tail -5 $(ECO_LOGS)/eco_4_timing.log; exit 1; }
+	grep -E '^(eco post route|FAIL)' $(ECO_LOGS)/eco_4_timing.log
+
+eco-timing: eco-route
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/eco_4_timing.odb
+
 # final views, and the merged GDS by the flow's own rule in the ECO's work folder
 ECO_ORFS = $(MAKE) --no-print-directory -C $(ECO_WORK) -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_WORK) FLOW_HOME=$(FLOW_HOME) \
            PROJECT_DIR=$(ECO_SRC) NUM_BANKS=$(NUM_BANKS) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-$(ECO_RESULTS)/eco_4_finish.inputs: FORCE
-	$(call eco_inputs,$(ECO_RESULTS)/eco_3_route.odb eco/finish.tcl)
+$(ECO_RESULTS)/eco_5_finish.inputs: FORCE
+	$(call eco_inputs,$(ECO_RESULTS)/eco_4_timing.odb eco/finish.tcl)
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/eco_4_finish.inputs
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/eco_5_finish.inputs
 	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
-	ECO_IN_DB=$(ECO_RESULTS)/eco_3_route.odb ECO_RESULTS=$(ECO_RESULTS) \
+	ECO_IN_DB=$(ECO_RESULTS)/eco_4_timing.odb ECO_RESULTS=$(ECO_RESULTS) \
 	  ECO_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FLOW_HOME=$(FLOW_HOME) \
-	  $(OPENROAD_EXE) -threads $(THREADS) -exit eco/finish.tcl > $(ECO_LOGS)/eco_4_finish.log 2>&1 || \
-	  { tail -5 $(ECO_LOGS)/eco_4_finish.log; exit 1; }
+	  $(OPENROAD_EXE) -threads $(THREADS) -exit eco/finish.tcl > $(ECO_LOGS)/eco_5_finish.log 2>&1 || \
+	  { tail -5 $(ECO_LOGS)/eco_5_finish.log; exit 1; }
 	cp constraints/func.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) do-gds > $(ECO_LOGS)/eco_4_gds.log 2>&1 || { tail -5 $(ECO_LOGS)/eco_4_gds.log; exit 1; }
+	$(ECO_ORFS) do-gds > $(ECO_LOGS)/eco_5_gds.log 2>&1 || { tail -5 $(ECO_LOGS)/eco_5_gds.log; exit 1; }
 
 # the ECO layout of release 1.1, from the release 1.0 database that `make gds` builds
-eco: gds eco-route
+eco: gds eco-timing
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
 # the frozen exceptions of the ECO's sign-off configuration, from the ECO record
 .PHONY: eco-except
 eco-except:
 	python3 eco/frozen_except.py $(ECO_CONFIG) $(ECO_RECORD) $(ECO_RESULTS)/eco_plan.tcl
+
+# the project's own sign-off scripts on the ECO layout, run by the copy's make on the patched sources
+.PHONY: eco-checks
+eco-checks:
+	status=0; \
+	$(ECO_MAKE) -k own-checks xcheck || status=1; \
+	exit $$status
+
+# function checks of the patched design, which CI runs as well
+.PHONY: eco-function eco-signoff
+eco-function: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 8
+
+# sign-off of the ECO layout: the command's checks, then the project's own scripts on the copy
+eco-signoff: eco
+	status=0; \
+	signoff run $(ECO_CONFIG) -j 4 || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks eco-handoff-check || status=1; \
+	exit $$status
+
+# hand-off views of the ECO layout, built and checked by the copy's own rules
+.PHONY: eco-handoff eco-handoff-check
+eco-handoff: eco
+	$(ECO_MAKE) handoff
+
+eco-handoff-check: eco
+	$(ECO_MAKE) handoff-check
+
+# The project's hand-off targets take release 1.1 along, except inside the copy itself and where the
+# caller builds the ECO's views on its own (ECO_WITH_HANDOFF empty), as the sign-off does.
+ECO_WITH_HANDOFF ?= 1
+ifeq ($(ECO_COPY)$(ECO_WITH_HANDOFF),1)
+handoff: eco-handoff
+handoff-check: eco-handoff-check
+endif
+
+# timing of the new and changed endpoints at the slow and fast corners, for the ECO record
+.PHONY: eco-paths
+eco-paths:
+	$(foreach corner,slow fast,\
+	ECO_LAYOUT=$(ECO_RESULTS)/6_final.odb ECO_LIBS="$(CHECK_LIBS_$(corner))" ECO_CORNER=$(corner) \
+	  ECO_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_SDC=constraints/func.sdc ECO_RECORD=$(ECO_RECORD) \
+	  ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl $(OPENROAD_EXE) -threads $(THREADS) -exit eco/new_paths.tcl \
+	  > $(ECO_RECORD)/new_paths_$(corner).txt 2>&1 || { tail -5 $(ECO_RECORD)/new_paths_$(corner).txt; exit 1; }; \
+	grep '^worst slack' $(ECO_RECORD)/new_paths_$(corner).txt;)

@@ -2,7 +2,7 @@
 
 The list stands between two marker lines of the configuration, and make eco-except rewrites it. It
 names the start cells that the ECO removes (dead gates), the cells that it adds to the clock tree (new
-flops and clock gates), and the start registers whose logic it changes: the changed endpoints of the
+flops, clock gates and clock buffers), and the start registers whose logic it changes: the changed endpoints of the
 plan and the scan flops whose scan input now comes from a new flop. Sign-off takes only * as a
 wildcard, so a register matches with or without its synthesis suffix.
 Usage: frozen_except.py CONFIG RECORD PLAN
@@ -27,8 +27,8 @@ config, record, plan = sys.argv[1:4]
 removed = [line.strip() for line in open(f'{record}/removed.txt') if line.strip()]
 added = [line.split()[0] for line in open(f'{record}/added.txt') if line.strip()]
 tree = [name for name, master in (line.split() for line in open(f'{record}/added.txt') if line.strip())
-        if master.startswith(('SDFH', 'DFF', 'ICG'))]
-neighbours = [line.split()[3] for line in open(f'{record}/scan_joins.txt') if line.strip()]
+        if master.startswith(('SDFH', 'DFF', 'ICG')) or name.startswith('eco_clkbuf_')]
+neighbours = re.findall(r'ahead of (\S+),', open(f'{record}/scan_joins.txt').read())
 changed = [line.split()[1].strip('{}') for line in open(plan) if line.startswith('eco_redrive ')]
 
 entries = ([(pattern(name), 'removed') for name in sorted(removed)]

@@ -1,5 +1,6 @@
 read_db $::env(ECO_IN_DB)
 set block [ord::get_db_block]
+set prefix eco_
 
 define_corners slow fast
 foreach corner {slow fast} {
@@ -23,7 +24,8 @@ proc fail {message} {
 set added {}
 set file [open $::env(ECO_RECORD)/added.txt]
 foreach line [split [string trim [read $file]] \n] {
-  lappend added [lindex $line 0]
+  regexp {^(\S+)} $line -> name
+  lappend added $name
 }
 close $file
 array set is_added {}
@@ -49,18 +51,6 @@ foreach net [$block getNets] {
     lappend held_nets [$net getName]
   }
 }
-set_dont_touch [get_cells $held_cells]
-set_dont_touch [get_nets $held_nets]
-
-# The repair legalizes its buffers by moving neighbours unless they are locked.
-set locked {}
-foreach name $held_cells {
-  set inst [$block findInst $name]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 utl::report "eco repair: [llength $held_cells] cells and [llength $held_nets] nets held, [llength $added] cells and [llength $touched] nets free"
 
 # routes
@@ -78,9 +68,88 @@ foreach name $touched {
 source $::env(ECO_ROUTING)
 global_route -start_incremental
 
-# The start's nets keep the parasitics that the flow's final report extracted from their wires, and
-# the new nets, which have no wires yet, take placement estimates. The extractor refuses the database
-# itself while the new cells lie unrouted under old wires.
+# The router takes its old routes for every net that it does not see change in this session, so each
+# touched net is disconnected from one pin and connected again, which marks it for rerouting.
+foreach name $touched {
+  set net [$block findNet $name]
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# A start net that gains new loads away from its driver would carry them on its own wire, which
+# slows the start paths on it. The new loads go behind a tap buffer beside the driver instead, so the
+# start net gains one pin next to its driver.
+array set is_held {}
+foreach name $held_cells {
+  set is_held($name) 1
+}
+set taps 0
+set tap_master [[ord::get_db] findMaster $::env(ECO_TAP_BUFFER)]
+foreach name $touched {
+  set net [$block findNet $name]
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![info exists is_held([[$driver getInst] getName])]} {
+    continue
+  }
+  set box [[$driver getInst] getBBox]
+  set origin [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [info exists is_held([$inst getName])]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set gap [expr {abs(([$box xMin] + [$box xMax]) / 2 - [lindex $origin 0]) + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $origin 1])}]
+    if {$gap > $::env(ECO_TAP_DISTANCE_NM)} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set tap [odb::dbInst_create $block $tap_master ${prefix}tap_$taps]
+  set tap_net [odb::dbNet_create $block ${prefix}tapnet_$taps]
+  incr taps
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $tap_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  $tap setLocation {*}$origin
+  $tap setPlacementStatus PLACED
+}
+global_connect
+utl::report "eco repair: $taps tap buffers for new loads away from start drivers"
+
+set_dont_touch [get_cells $held_cells]
+set_dont_touch [get_nets $held_nets]
+
+# The repair legalizes its buffers by moving neighbours unless they are locked.
+set locked {}
+foreach name $held_cells {
+  set inst [$block findInst $name]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# The untouched nets keep the parasitics that the flow's final report extracted from their wires, and
+# the new and touched nets, whose wires are gone, take placement estimates. The extractor refuses the
+# database itself while the new cells lie unrouted under old wires.
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_START_SPEF)
@@ -140,6 +209,10 @@ foreach inst [$block getInsts] {
     lappend repair_cells $name
   }
 }
+source [file join [file dirname [info script]] restore_pins.tcl]
+unset_dont_touch [get_cells $held_cells]
+unset_dont_touch [get_nets $held_nets]
+set repair_cells [restore_start_pins $::env(ECO_RECORD) $repair_cells]
 
 detailed_placement
 check_placement

@@ -549,3 +549,25 @@ except = [
 ]
 # end of frozen exceptions
 reason = "release 1.1 is a functional ECO on the routed database of release 1.0: the changed registers' cones are copied in from the patched RTL's synthesis, dead gates are swept, new cells are placed with every start cell locked and the changed nets are routed again"
+
+# The ECO's own targets, derived in the release 1.1 run record from the size of the patch and from the
+# way the ECO routes. No start cell is moved or resized.
+[[goal]]
+figure = "cells_added"
+max = 2000
+
+[[goal]]
+figure = "cells_removed"
+max = 800
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3800
