@@ -80,7 +80,7 @@ $(ECO_RESULTS)/eco_1_insert.odb: $(ECO_RESULTS)/eco_1_insert.inputs
 	  { tail -5 $(ECO_LOGS)/eco_1_insert.log; exit 1; }
 	tail -1 $(ECO_LOGS)/eco_1_insert.log
 
-ECO_MARGINS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_TAP_BUFFER=BUFx4_ASAP7_75t_L ECO_TAP_DISTANCE_NM=5000
+ECO_MARGINS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_TAP_BUFFER=BUFx2_ASAP7_75t_L ECO_TAP_DISTANCE_NM=5000
 
 $(ECO_RESULTS)/eco_2_repair.inputs: FORCE
 	$(call eco_inputs,$(ECO_RESULTS)/eco_1_insert.odb $(RESULTS_DIR)/6_final.spef eco/spef_without.py eco/repair.tcl eco/restore_pins.tcl flow/routing.tcl constraints/func.sdc,$(ECO_MARGINS))

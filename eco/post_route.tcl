@@ -93,7 +93,9 @@ foreach inst [$block getInsts] {
 }
 
 # Hold is repaired at the fast corner's own late derate of 1.05, as in the flow.
-repair_design
+# Slew is repaired to 80% of the limit, since the sign-off extraction reads long new wires up to 15%
+# slower than this session.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 set_timing_derate -late -clock -cell_delay 1.05
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
