@@ -475,6 +475,7 @@ except = [
   "remap61155",  # removed
   "remap61162",  # removed
   "remap61163",  # removed
+  "eco_clkbuf_0",  # added to the clock tree
   "eco_clockgate$_73",  # added to the clock tree
   "u_ahb_slave.wdata_q[16]$_DFFE_PP_",  # added to the clock tree
   "u_cold_queue.level_q[0]$_DFF_P_",  # added to the clock tree
@@ -524,28 +525,8 @@ except = [
   "u_csr_core.rdata_q[7]*",  # cone copied from the patched RTL
   "u_csr_core.rdata_q[8]*",  # cone copied from the patched RTL
   "u_csr_core.rdata_q[9]*",  # cone copied from the patched RTL
-  "g_hist[2].u_hist_bank.add_data[14]*",  # scan input from a new flop
-  "g_hist[2].u_hist_bank.add_data[23]*",  # scan input from a new flop
-  "g_hist[2].u_hist_bank.add_data[24]*",  # scan input from a new flop
-  "g_hist[2].u_hist_bank.add_data[25]*",  # scan input from a new flop
-  "g_hist[2].u_hist_bank.add_data[9]*",  # scan input from a new flop
-  "g_hist[2].u_hist_bank.written_value[16]*",  # scan input from a new flop
-  "g_hist[2].u_hist_bank.written_value[30]*",  # scan input from a new flop
-  "g_hist[2].u_hist_bank.written_value[3]*",  # scan input from a new flop
-  "g_hist[3].u_hist_bank.add_data[18]*",  # scan input from a new flop
-  "g_hist[7].u_hist_bank.access_finish*",  # scan input from a new flop
-  "g_hist[7].u_hist_bank.rst_local*",  # scan input from a new flop
-  "g_hist[7].u_hist_bank.walk_active*",  # scan input from a new flop
-  "g_hist[7].u_hist_bank.walk_for_access*",  # scan input from a new flop
   "u_ahb_slave.u_ack_sync.stage1*",  # scan input from a new flop
-  "u_cold_queue.level_q[2]*",  # scan input from a new flop
-  "u_cold_queue.level_q[5]*",  # scan input from a new flop
-  "u_cold_queue.level_q[7]*",  # scan input from a new flop
-  "u_cold_queue.level_q[8]*",  # scan input from a new flop
-  "u_cold_queue.mark_q[0]*",  # scan input from a new flop
-  "u_cold_queue.mark_q[1]*",  # scan input from a new flop
-  "u_cold_queue.mark_q[5]*",  # scan input from a new flop
-  "u_csr_core.budget_table[410]*",  # scan input from a new flop
+  "u_csr_core.budget_table[704]*",  # scan input from a new flop
 ]
 # end of frozen exceptions
 reason = "release 1.1 is a functional ECO on the routed database of release 1.0: the changed registers' cones are copied in from the patched RTL's synthesis, dead gates are swept, new cells are placed with every start cell locked and the changed nets are routed again"
