@@ -17,3 +17,16 @@ limestone_rip,setup_slack_ns,0.016138
 limestone_rip,synth_cells,73373
 limestone_rip,timed_endpoints,108474
 limestone_rip,wire_length_um,866172
+limestone_rip_1_1,cell_area_um2,18318
+limestone_rip_1_1,core_area_um2,55076
+limestone_rip_1_1,die_area_um2,57165.7
+limestone_rip_1_1,excepted_endpoints,280
+limestone_rip_1_1,exceptions,18
+limestone_rip_1_1,hold_slack_ns,0.012247
+limestone_rip_1_1,max_delays_ns,0.869
+limestone_rip_1_1,period_ns,0.869
+limestone_rip_1_1,power_mw,123.218
+limestone_rip_1_1,setup_slack_ns,0.003444
+limestone_rip_1_1,synth_cells,73506
+limestone_rip_1_1,timed_endpoints,108576
+limestone_rip_1_1,wire_length_um,884273
