@@ -117,3 +117,40 @@ Clock trunks, power and thresholds
    * - static IR drop, VDD and VSS
      - 2%
      - 0.88% and 0.85% (sign-off ir check, estimate)
+
+Release 1.1
+===========
+
+Release 1.1 (COLD_LEVEL, as a functional ECO on the release 1.0 database) is held to the same grade
+and the same derates, and its figures come from the runs in the release 1.1 run record. Timing and
+transitions change as below; the outline, the grid and the derates do not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - setup at SS, func
+     - +16.1 ps
+     - +3.4 ps
+   * - hold at SS, TT, FF
+     - +26.2, +21.6, +12.2 ps
+     - +26.1, +21.6, +12.2 ps
+   * - worst clock transition at SS (own check)
+     - 47.0 ps
+     - 47.0 ps
+   * - clock-trunk wire on M5 to M7
+     - 98.83%
+     - 98.82%
+   * - idle power over full load, SS and typical
+     - 10.25%, 4.97%
+     - 11.87%, 5.62%
+   * - SLVT share of cells
+     - 0.77%
+     - 1.05%
+
+The new logic's own paths keep at least 66 ps of setup at SS and 14 ps of hold at FF. The setup margin
+of the block as a whole is smaller, on a start path whose cells the ECO did not change.
+

@@ -37,7 +37,6 @@ eco-synth: eco-src
 # Each step of the ECO is redone when the content of its inputs changes. A step's inputs are listed in
 # a checksum file that is rewritten only when it differs.
 ECO_START_DB  = $(RESULTS_DIR)/6_final.odb
-ECO_START_DEF = $(RESULTS_DIR)/6_final.def
 ECO_NETLIST   = $(ECO_RESULTS)/1_2_yosys.v
 ECO_RECORD    = $(ECO_REPORTS)/eco
 ECO_LEFS      = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \

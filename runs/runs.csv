@@ -34,3 +34,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,notes
 33,68e8bdb,gds,0.0071,0.000,0.0106,0,0,18200,117748,hold margin 10 at the fast corner's derates; M7 straps and M8 and M9 at 10.8 um; 5465 hold cells in the final database; routed setup 14.22 ps before recovery
 34,7f680be,gds,0.0071,0.000,0.0120,0,0,18200,117748,run 33's routed layout; hold recovery before leakage recovery moved 642 cells on FF hold paths under 14 ps to a slower flavour; flow FF hold 9.59 -> 11.96 ps (8.05 before either recovery); setup after recovery 10.01 ps as in run 33
 35,7f680be+,gds,0.0062,0.000,0.0111,0,0,18194,117520,run 34 with hold margin 8 (command line); 2430 hold buffers at the tree against 2532; hold recovery moved 655 cells; flow FF hold 11.06 ps; not taken: 228 fewer cells for 0.9 ps less hold
+36,5d42056,eco,0.0034,0.000,0.0122,0,0,18318,119103,release 1.1: functional ECO on run 34 (release 1.0) with COLD_LEVEL; 798 cells copied from the patched netlist and 402 removed, 518 taps and 469 repair cells; no start cell moved or resized; 3513 nets rerouted; router clean
