@@ -5,7 +5,7 @@ DOCS           = $(wildcard doc/*.rst runs/*.rst README.rst)
 
 .PHONY: ci docs function early
 
-ci: docs function eco-function place early check check-bad gds flow-check flow-check-bad equiv handoff-check-bad
+ci: docs function eco-function place early check check-bad gds flow-check flow-check-bad equiv handoff-check-bad eco
 
 docs:
 	for file in $(DOCS); do python3 -m docutils --halt=warning $$file /dev/null || exit 1; done

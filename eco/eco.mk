@@ -205,3 +205,12 @@ eco-paths:
 	  ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl $(OPENROAD_EXE) -threads $(THREADS) -exit eco/new_paths.tcl \
 	  > $(ECO_RECORD)/new_paths_$(corner).txt 2>&1 || { tail -5 $(ECO_RECORD)/new_paths_$(corner).txt; exit 1; }; \
 	grep '^worst slack' $(ECO_RECORD)/new_paths_$(corner).txt;)
+
+# picture of the ECO's cells (copied, taps and repair) on the final layout
+.PHONY: eco-picture
+eco-picture:
+	cat $(ECO_RECORD)/added.txt $(ECO_RECORD)/repair_added.txt $(ECO_RECORD)/post_route_added.txt \
+	  > $(ECO_RECORD)/picture_cells.txt
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_FILE=runs/eco_cells.png \
+	  PICTURE_WIDTH=800 PICTURE_CELLS=$(ECO_RECORD)/picture_cells.txt \
+	  openroad -threads 2 -no_init -exit eco/picture.tcl > $(ECO_LOGS)/eco_picture.log 2>&1
