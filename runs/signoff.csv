@@ -17,6 +17,11 @@ limestone_rip,setup_slack_ns,0.016138
 limestone_rip,synth_cells,73373
 limestone_rip,timed_endpoints,108474
 limestone_rip,wire_length_um,866172
+limestone_rip_1_1,bench_idle_end_ns,10792.8
+limestone_rip_1_1,bench_idle_start_ns,9011
+limestone_rip_1_1,bench_samples_per_cycle,2
+limestone_rip_1_1,bench_workload_end_ns,8639.5
+limestone_rip_1_1,bench_workload_start_ns,1512.5
 limestone_rip_1_1,cell_area_um2,18318
 limestone_rip_1_1,core_area_um2,55076
 limestone_rip_1_1,die_area_um2,57165.7
