@@ -213,4 +213,4 @@ eco-picture:
 	  > $(ECO_RECORD)/picture_cells.txt
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_FILE=runs/eco_cells.png \
 	  PICTURE_WIDTH=800 PICTURE_CELLS=$(ECO_RECORD)/picture_cells.txt \
-	  openroad -threads 2 -no_init -exit eco/picture.tcl > $(ECO_LOGS)/eco_picture.log 2>&1
+	  FLOW_HOME=$(FLOW_HOME) openroad -threads 2 -no_init -exit flow/picture.tcl > $(ECO_LOGS)/eco_picture.log 2>&1

@@ -19,7 +19,17 @@ proc draw_picture {} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  if {[info exists ::env(PICTURE_ROUTES)]} {
+  if {[info exists ::env(PICTURE_CELLS)]} {
+    # the cells named in a list, highlighted over the placed layout
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    set file [open $::env(PICTURE_CELLS)]
+    foreach line [split [string trim [read $file]] \n] {
+      regexp {^(\S+)} $line -> name
+      select -type Inst -name $name -highlight 0
+    }
+    close $file
+  } elseif {[info exists ::env(PICTURE_ROUTES)]} {
     gui::set_display_controls "Instances/Physical/*" visible false
   } else {
     gui::set_display_controls "Shape Types/Routing/*" visible false
