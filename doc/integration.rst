@@ -200,3 +200,22 @@ STATUS.drained reads 1 no later than 2,048 core cycles (1.78 us) later, while no
 histogram access, histogram clear or TIME_SHIFT write is made meanwhile. STATUS.drained is exact,
 so firmware may poll it instead of counting. Once drained, HIST_DATA returns the final counts of
 every sample accepted before the freeze.
+
+From release 1.1, COLD_LEVEL gives the records held by the cold queue and the highest level since the
+mark was last cleared by STATUS_CLEAR bit 16. A parent that drains the cold port slowly sees the
+level stay high, and a burst of idle reports shows as a high mark with a low level. ID tells the
+releases apart: 0x4C520100 for release 1.0 and 0x4C520101 for release 1.1, where COLD_LEVEL
+answers; release 1.0 answers that address with ERROR.
+
+Release 1.1
+===========
+
+Release 1.1 is delivered with the same outline, pins and supply straps as release 1.0.
+``make handoff`` builds its views from the ECO layout into ``build/eco/flow/handoff/``, beside
+release 1.0's, with the same names and content, and ``make handoff-check`` holds them to the ECO
+block. Compared on the clean-checkout builds of both releases, the abstract LEF of release 1.1 is
+byte for byte that of release 1.0 and the layout's pin table is the same, so a parent places and
+connects either release alike. The view check of release 1.1 passed with a worst gap of 4.3 ps
+between the models and the block, as for release 1.0. The timing figures that change are those of
+the grade report's release 1.1 section.
+
