@@ -214,3 +214,22 @@ eco-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_FILE=runs/eco_cells.png \
 	  PICTURE_WIDTH=800 PICTURE_CELLS=$(ECO_RECORD)/picture_cells.txt \
 	  FLOW_HOME=$(FLOW_HOME) openroad -threads 2 -no_init -exit flow/picture.tcl > $(ECO_LOGS)/eco_picture.log 2>&1
+
+# What the ECO cost the start paths: the worst setup paths of the ECO layout at the slow corner, the
+# same paths on release 1.0, and the change split into launch clock, clock-to-output and data path.
+# Timed with the flow's extraction, so the slacks differ from sign-off's; the changes are what is read.
+TRACE_SESSION = TRACE_LIBS="$(CHECK_LIBS_slow)" TRACE_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+                TRACE_SDC=constraints/func.sdc TRACE_PATHS=40
+.PHONY: eco-trace
+eco-trace:
+	mkdir -p $(ECO_RECORD)/trace
+	$(TRACE_SESSION) TRACE_LAYOUT=$(ECO_RESULTS)/6_final.odb TRACE_OUT=$(ECO_RECORD)/trace/eco \
+	  $(OPENROAD_EXE) -threads $(THREADS) -exit eco/trace_paths.tcl > $(ECO_RECORD)/trace/eco.log 2>&1 || \
+	  { tail -5 $(ECO_RECORD)/trace/eco.log; exit 1; }
+	python3 eco/trace_paths.py through $(ECO_RECORD)/trace/eco.stages $(ECO_RECORD)/trace/through.txt
+	$(TRACE_SESSION) TRACE_LAYOUT=$(RESULTS_DIR)/6_final.odb TRACE_OUT=$(ECO_RECORD)/trace/release \
+	  TRACE_THROUGH=$(ECO_RECORD)/trace/through.txt \
+	  $(OPENROAD_EXE) -threads $(THREADS) -exit eco/trace_paths.tcl > $(ECO_RECORD)/trace/release.log 2>&1 || \
+	  { tail -5 $(ECO_RECORD)/trace/release.log; exit 1; }
+	python3 eco/trace_paths.py compare $(ECO_RECORD)/trace/release.stages $(ECO_RECORD)/trace/eco.stages \
+	  $(ECO_RECORD)/trace/compare.txt
