@@ -206,11 +206,20 @@ eco-paths:
 	  > $(ECO_RECORD)/new_paths_$(corner).txt 2>&1 || { tail -5 $(ECO_RECORD)/new_paths_$(corner).txt; exit 1; }; \
 	grep '^worst slack' $(ECO_RECORD)/new_paths_$(corner).txt;)
 
-# picture of the ECO's cells (copied, taps and repair) on the final layout
+# The ECO's cells: copied, taps and repair. The repair's list also names the SRAM macros (its held list
+# leaves out macros, so they count as new there); they are left out here.
+ECO_CELL_LISTS = $(ECO_RECORD)/added.txt $(ECO_RECORD)/repair_added.txt $(ECO_RECORD)/post_route_added.txt
+.PHONY: eco-cells
+eco-cells:
+	cat $(ECO_CELL_LISTS) | awk -v macros="$(MACROS)" \
+	  'BEGIN { split(macros, names, " "); for (i in names) macro[names[i]] = 1 } !($$2 in macro)' \
+	  > $(ECO_RECORD)/eco_cells.txt
+	wc -l < $(ECO_RECORD)/eco_cells.txt
+
+# picture of the ECO's cells on the final layout
 .PHONY: eco-picture
-eco-picture:
-	cat $(ECO_RECORD)/added.txt $(ECO_RECORD)/repair_added.txt $(ECO_RECORD)/post_route_added.txt \
-	  > $(ECO_RECORD)/picture_cells.txt
+eco-picture: eco-cells
+	cp $(ECO_RECORD)/eco_cells.txt $(ECO_RECORD)/picture_cells.txt
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_FILE=runs/eco_cells.png \
 	  PICTURE_WIDTH=800 PICTURE_CELLS=$(ECO_RECORD)/picture_cells.txt \
 	  FLOW_HOME=$(FLOW_HOME) openroad -threads 2 -no_init -exit flow/picture.tcl > $(ECO_LOGS)/eco_picture.log 2>&1
