@@ -242,3 +242,22 @@ eco-trace:
 	  { tail -5 $(ECO_RECORD)/trace/release.log; exit 1; }
 	python3 eco/trace_paths.py compare $(ECO_RECORD)/trace/release.stages $(ECO_RECORD)/trace/eco.stages \
 	  $(ECO_RECORD)/trace/compare.txt
+
+# Idle and full-load power at the slow corner split into the ECO's cells and the rest, on both
+# releases, from the activity dumps and parasitics of each release's idle-power check: the cells that
+# the ECO added (on release 1.1) and those that it removed (on release 1.0).
+PB_SESSION = PB_LIBS="$(CHECK_LIBS_slow)" PB_CORNER=slow PB_SDC=constraints/func.sdc PB_SCOPE=power_trace/bench/dut
+.PHONY: eco-power-breakdown
+eco-power-breakdown: eco-cells
+	mkdir -p $(ECO_RECORD)/power
+	$(PB_SESSION) PB_LAYOUT=$(RESULTS_DIR)/6_final.odb PB_SPEF=$(CHECK_DIR)/idle_power/power_slow.spef \
+	  PB_VCDS="full $(CHECK_DIR)/idle_power/full/dump.vcd idle $(CHECK_DIR)/idle_power/idle/dump.vcd" \
+	  PB_CELLS="$(ECO_RECORD)/removed.txt" \
+	  $(OPENROAD_EXE) -threads $(THREADS) -exit eco/power_breakdown.tcl > $(ECO_RECORD)/power/release.log 2>&1 || \
+	  { tail -5 $(ECO_RECORD)/power/release.log; exit 1; }
+	$(PB_SESSION) PB_LAYOUT=$(ECO_RESULTS)/6_final.odb PB_SPEF=$(ECO_WORK)/checks/idle_power/power_slow.spef \
+	  PB_VCDS="full $(ECO_WORK)/checks/idle_power/full/dump.vcd idle $(ECO_WORK)/checks/idle_power/idle/dump.vcd" \
+	  PB_CELLS="$(ECO_RECORD)/eco_cells.txt" \
+	  $(OPENROAD_EXE) -threads $(THREADS) -exit eco/power_breakdown.tcl > $(ECO_RECORD)/power/eco.log 2>&1 || \
+	  { tail -5 $(ECO_RECORD)/power/eco.log; exit 1; }
+	grep -h '^listed\|^power' $(ECO_RECORD)/power/release.log $(ECO_RECORD)/power/eco.log
