@@ -215,3 +215,6 @@ windows than listed. All runs below read the release build.
 
 Seeds 1 to 5 read as many windows, and as many not read before, as they did on the build of the
 release candidate (commit 2279751). Seeds 6 to 8 added 37 windows, so further seeds add little.
+Seeds 9 to 15, run later for release 1.1 on a clean checkout of commit 7f680be, added 29 more: 412 of
+the 600 windows over 16 runs, with the 188 never read listed in runs/release_1_1.rst (section DRC
+windows).

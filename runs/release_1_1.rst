@@ -69,7 +69,8 @@ and is redone when the content of its inputs changes:
        518 start nets that lie more than 5 um from their driver behind tap buffers, repairs slew
        to 80% of the limit, setup with 10 ps and hold with 10 ps at the fast corner's derate, moves
        back any start pin that the repair had put behind its buffers, legalizes, and routes the
-       changed nets globally (933 cells, taps included)
+       changed nets globally (905 cells, taps included; its log says 933, counting the 28 SRAM
+       macros, see Not checked or left open)
    * - route
      - fills the rows again and routes in detail with the start's wires in place; no violation
        remains
@@ -402,8 +403,22 @@ Before and after
      - chain 13 of 1,717 (24 new flops as one segment), fabric chain 72
 
 Setup at SS fell by 12.7 ps. The worst path is now a start path from g_bank[2].result_count[2] to
-u_sweep.skip_q[0], all of whose cells are start cells; which of its nets or clock arrivals the ECO
-moved was not traced. Idle power at SS rose by 1.6 points, and the share of it that the new flops,
+u_sweep.skip_q[0], all of whose cells are start cells. ``make eco-trace`` (output in
+runs/eco_trace.txt) times the worst setup paths of each group on the ECO layout with the flow's own
+extraction at the slow corner, and the path through the same pins on release 1.0. Its slacks run
+about 9 ps under sign-off's (worst +7.1 ps on release 1.0 and -5.0 ps on release 1.1, against +16.1
+and +3.4 ps), so it is read for the changes, not the slacks. All 40 of its paths under 10 ps on
+release 1.1 start at a flop whose output net gained a load from an ECO cell: a copied cone's input,
+or a repair buffer ahead of one, within 5 um of the flop, where the repair puts no tap. Their slack
+changed by a median -12.4 ps: the launch flop's clock-to-output delay grew by 7.4 ps (14.8 ps where
+a one-load output of a u_distribute valid flop gained a second), the data path by 4.5 ps (the stage
+after the flop, whose input edge is slower, and rerouted wires), and the launch clock by 0.2 ps. Its
+worst path, g_bank[3].queue_count[4] to u_sweep.skip_q[0], lost 17.7 ps: 10.7 ps at the flop, whose
+one-load output gained the copied gate eco__086323_, 3.1 ps at remap56646, whose rerouted output wire
+went from 1.53 to 2.09 fF, and the rest over the other stages. Sign-off's own worst path starts at
+g_bank[2].result_count[2], whose output likewise gained a copied gate (eco__084354_) beside its one
+load, and its second, cold_queue.write_pointer[1] to a clock gate's enable, is among the traced
+paths. A tap buffer's input would load such a net about as much as the gate does; none was tried. Idle power at SS rose by 1.6 points, and the share of it that the new flops,
 taps and repair buffers take was not broken down.
 
 Not checked or left open
@@ -428,5 +443,13 @@ Not checked or left open
 - The list of changed registers is named by hand from the RTL difference. The plan's own check only
   catches a cone that reads a new leaf; the equivalence proof of the ECO netlist with the patched
   netlist is what shows the list complete.
-- The 12.7 ps of setup that start paths lost were not traced to the nets or clock arrivals that the
-  ECO moved, and the rise of idle power was not broken down by cell.
+- The rise of idle power was not broken down by cell.
+- The repair step's list of its own cells also names the 28 SRAM macros, since its held list leaves
+  macros out. The post-route step frees every cell on that list and the nets on its pins, so its
+  repair could buffer start nets into SRAM pins, and did on two: load_slew65689 and load_slew65692
+  now drive g_hist[6]'s addr_in[0] and wd_in[17] from the start nets _062182_ and _073307_, which
+  reached those pins directly in release 1.0. No start cell moved or was resized, the two buffers
+  are among the 1,757 cells added and their nets among the nets rerouted, and sign-off times the two
+  pins. The repair step added 905 cells, not the 933 that its log gives. The script was left as it
+  is, since a fix changes the signed-off layout; ``make eco-cells`` writes the ECO's cells without
+  the macros, and the cell picture is drawn from that list.
