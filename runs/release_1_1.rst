@@ -229,6 +229,8 @@ Sign-off
    * - ``signoff run signoff/limestone_rip_1_1.toml --only drc --seed N``, the plain draw and N = 1
        to 5, on the development build
      - all six passed with no violation (DRC windows below)
+   * - the same with N = 6 to 8, on the development build of commit 4ad502f (the same ECO layout)
+     - all three passed with no violation (DRC windows below)
    * - ``.ci/run`` on a clean clone of main at 5336adf, empty HOME and only the system paths
      - passed in 2,477 s, beside the clean-checkout sign-off and DRC runs; it now runs the
        function checks of release 1.1 and builds its ECO layout as well
@@ -280,61 +282,59 @@ Sign-off's DRC deck reads 120 of the die's 600 windows (30 columns by 20 rows, 9
 a run, and favours windows with more wire. Window column,row counts from the south-west corner.
 ``eco/drc_windows.py`` finds the windows that each run read from the deck's window layouts.
 
-Release 1.1 had six DRC runs on the final ECO layout, the plain one and seeds 1 to 5 (``signoff run
+Release 1.1 had nine DRC runs on the final ECO layout, the plain one and seeds 1 to 8 (``signoff run
 signoff/limestone_rip_1_1.toml --only drc --seed N``); all passed with no violation. The first three
-seeds added 81, 56 and 44 new windows and seeds 4 and 5 added 25 and 23, so five seeds were the
-number run, short of the eight that the review suggested, to leave the machine to the clean-checkout
-sign-off and CI. Together they read 348 of the 600 windows; 252 were never read. The ECO's cells and
-rerouted wires (``eco/moved_nets.py``, the start and the final wires of every rerouted net) lie in
-297 windows, of which 229 were read and 68 were not; 212 hold an ECO cell, and 176 of those were
-read.
+seeds added 81, 56 and 44 new windows, seeds 4 and 5 added 25 and 23, and seeds 6, 7 and 8 (run on
+the development build of the same layout after the clean-checkout sign-off had started) added 12, 15
+and 9. Together they read 384 of the 600 windows; 216 were never read. The ECO's cells and rerouted
+wires (``eco/moved_nets.py``, the start and the final wires of every rerouted net) lie in 297
+windows, of which 253 were read and 44 were not; 212 hold an ECO cell, and 195 of those were read.
+``eco/drc_windows.py --before`` added seeds 6 to 8 to the record of the first six, and
+runs/eco_drc_windows.txt is its output.
 
 ECO windows read:
 
 .. code-block:: text
 
-   3,4 3,5 4,4 4,5 4,6 4,7 4,9 4,12 4,14 4,16 4,18 4,19 5,3 5,4 5,5 5,6 5,7 5,8 5,9 5,11 5,12 5,13
-   5,14 5,15 5,16 5,17 5,18 6,3 6,4 6,5 6,6 6,7 6,8 6,9 6,10 6,11 6,12 6,13 6,15 6,16 6,18 7,3 7,5
-   7,6 7,8 7,10 8,3 8,4 8,5 9,2 9,3 9,4 9,5 9,6 10,3 10,4 10,5 10,6 11,2 11,3 11,4 11,5 11,7 11,8
-   11,9 11,10 11,11 11,12 11,13 11,14 11,15 11,16 11,17 12,3 12,4 12,5 12,6 12,8 12,9 12,10 13,3
-   13,4 13,5 13,6 13,7 13,8 13,9 13,10 13,11 13,12 13,13 13,14 13,15 13,17 13,18 14,3 14,4 14,5
-   14,6 15,2 15,4 15,5 16,0 16,3 16,4 16,5 17,3 17,4 17,5 17,6 17,7 17,8 17,9 17,10 17,11 17,12
-   17,14 18,3 18,4 18,6 18,7 18,8 18,9 18,10 18,11 18,12 18,13 18,14 18,15 18,16 18,17 19,3 19,5
-   19,7 19,8 19,9 19,10 19,11 19,12 19,13 19,14 19,15 19,16 20,0 20,2 20,3 20,4 20,5 20,6 20,7 20,8
-   20,9 20,10 20,11 20,12 20,14 20,15 20,16 21,2 21,4 21,5 22,4 22,5 22,6 22,7 22,9 22,10 22,11
-   22,13 22,14 23,5 23,6 23,8 23,9 23,10 23,11 23,13 24,3 24,5 24,6 24,7 24,9 24,10 24,12 24,13
-   24,14 24,17 25,2 25,3 25,4 25,6 25,8 25,9 25,10 25,11 25,12 25,13 25,14 25,16 25,17 26,0 26,1
-   26,2 26,4 26,5 26,6 26,7 26,9 26,10 26,11 26,12 26,13 26,14 26,15 26,17 27,0 27,1 27,2 27,4 27,6
-   27,7 28,0 28,1 28,2 28,3 28,8 29,1 29,2 29,3
+   3,4 3,5 4,4 4,5 4,6 4,7 4,9 4,12 4,14 4,16 4,18 4,19 5,3 5,4 5,5 5,6 5,7 5,8 5,9 5,10 5,11 5,12
+   5,13 5,14 5,15 5,16 5,17 5,18 6,3 6,4 6,5 6,6 6,7 6,8 6,9 6,10 6,11 6,12 6,13 6,15 6,16 6,17 6,18
+   7,3 7,4 7,5 7,6 7,8 7,9 7,10 8,3 8,4 8,5 9,2 9,3 9,4 9,5 9,6 10,2 10,3 10,4 10,5 10,6 11,2 11,3
+   11,4 11,5 11,6 11,7 11,8 11,9 11,10 11,11 11,12 11,13 11,14 11,15 11,16 11,17 12,3 12,4 12,5 12,6
+   12,7 12,8 12,9 12,10 13,3 13,4 13,5 13,6 13,7 13,8 13,9 13,10 13,11 13,12 13,13 13,14 13,15 13,17
+   13,18 14,3 14,4 14,5 14,6 15,2 15,3 15,4 15,5 16,0 16,3 16,4 16,5 16,6 17,3 17,4 17,5 17,6 17,7
+   17,8 17,9 17,10 17,11 17,12 17,13 17,14 17,19 18,3 18,4 18,5 18,6 18,7 18,8 18,9 18,10 18,11
+   18,12 18,13 18,14 18,15 18,16 18,17 19,3 19,4 19,5 19,6 19,7 19,8 19,9 19,10 19,11 19,12 19,13
+   19,14 19,15 19,16 20,0 20,2 20,3 20,4 20,5 20,6 20,7 20,8 20,9 20,10 20,11 20,12 20,13 20,14
+   20,15 20,16 21,2 21,4 21,5 22,4 22,5 22,6 22,7 22,9 22,10 22,11 22,13 22,14 23,4 23,5 23,6 23,7
+   23,8 23,9 23,10 23,11 23,13 24,3 24,5 24,6 24,7 24,9 24,10 24,12 24,13 24,14 24,17 25,2 25,3 25,4
+   25,6 25,7 25,8 25,9 25,10 25,11 25,12 25,13 25,14 25,15 25,16 25,17 26,0 26,1 26,2 26,4 26,5 26,6
+   26,7 26,8 26,9 26,10 26,11 26,12 26,13 26,14 26,15 26,16 26,17 27,0 27,1 27,2 27,4 27,6 27,7 27,8
+   27,10 28,0 28,1 28,2 28,3 28,8 29,1 29,2 29,3 29,15
 
 ECO windows not read (c: holds an ECO cell):
 
 .. code-block:: text
 
-   5,10c 6,14c 6,17 7,4 7,7 7,9c 7,18 8,6c 9,8 10,2 10,7 10,8 10,9 10,14 11,6c 12,7c 13,19 14,7
-   14,8 15,3c 15,6c 16,6c 16,7 17,13 17,19 18,5c 19,4c 19,6c 20,13c 21,6c 21,7 21,8 21,9 22,8c
-   23,4c 23,7c 24,4 24,8c 24,11c 24,16c 25,0c 25,1 25,5c 25,7c 25,15c 25,18 26,3c 26,8c 26,16c
-   26,18 27,3 27,5c 27,8c 27,9c 27,10c 27,15 28,4 28,5c 28,6c 28,7c 28,9 28,10c 28,13 28,15 28,18
-   28,19 29,13 29,15c
+   6,14c 7,7 7,18 8,6c 9,8 10,7 10,8 10,9 10,14 13,19 14,7 14,8 15,6c 16,7 21,6c 21,7 21,8 21,9
+   22,8c 24,4 24,8c 24,11c 24,16c 25,0c 25,1 25,5c 25,18 26,3c 26,18 27,3 27,5c 27,9c 27,15 28,4
+   28,5c 28,6c 28,7c 28,9 28,10c 28,13 28,15 28,18 28,19 29,13
 
 Windows of release 1.1 never read:
 
 .. code-block:: text
 
-   0,0 0,1 0,2 0,3 0,7 0,8 0,9 0,10 0,11 0,13 0,16 0,17 0,18 0,19 1,0 1,4 1,7 1,8 1,9 1,10 1,11
-   1,12 1,13 1,16 1,17 1,18 2,0 2,2 2,4 2,7 2,8 2,9 2,10 2,11 2,12 2,13 2,17 2,18 2,19 3,0 3,6 3,7
-   3,8 3,9 3,10 3,11 3,12 3,13 3,14 3,15 3,16 3,17 3,18 3,19 5,10 6,14 6,17 7,4 7,7 7,9 7,11 7,14
-   7,16 7,17 7,18 7,19 8,6 8,7 8,8 8,9 8,10 8,11 8,12 8,13 8,14 8,15 8,16 8,17 8,18 8,19 9,7 9,8
-   9,9 9,10 9,11 9,12 9,13 9,14 9,15 9,16 9,17 9,18 9,19 10,2 10,7 10,8 10,9 10,10 10,11 10,12
-   10,13 10,14 10,15 10,16 10,17 10,18 10,19 11,6 12,0 12,7 12,19 13,0 13,19 14,0 14,7 14,8 14,9
-   14,10 14,11 14,12 14,13 14,14 14,15 14,16 14,17 14,18 14,19 15,3 15,6 15,7 15,8 15,9 15,10 15,11
-   15,12 15,13 15,14 15,15 15,16 15,17 15,18 15,19 16,6 16,7 16,8 16,9 16,10 16,11 16,12 16,13
-   16,14 16,15 16,16 16,17 16,18 16,19 17,13 17,15 17,16 17,19 18,5 19,1 19,4 19,6 19,19 20,13 21,3
-   21,6 21,7 21,8 21,9 21,10 21,11 21,12 21,13 21,14 21,15 21,16 21,17 21,18 21,19 22,8 22,18 22,19
-   23,4 23,7 23,18 23,19 24,0 24,1 24,4 24,8 24,11 24,16 24,18 25,0 25,1 25,5 25,7 25,15 25,18
-   25,19 26,3 26,8 26,16 26,18 26,19 27,3 27,5 27,8 27,9 27,10 27,11 27,12 27,13 27,14 27,15 27,16
+   0,1 0,2 0,3 0,7 0,8 0,9 0,10 0,11 0,13 0,16 0,17 0,18 0,19 1,0 1,8 1,9 1,10 1,11 1,12 1,13 1,16
+   1,17 1,18 2,0 2,4 2,7 2,8 2,9 2,10 2,11 2,12 2,13 2,17 2,18 2,19 3,0 3,7 3,8 3,9 3,10 3,11 3,12
+   3,13 3,14 3,15 3,16 3,17 3,18 3,19 6,14 7,7 7,11 7,14 7,17 7,18 7,19 8,6 8,7 8,8 8,9 8,10 8,11
+   8,12 8,13 8,14 8,15 8,16 8,17 8,18 8,19 9,7 9,8 9,9 9,10 9,11 9,12 9,13 9,14 9,15 9,16 9,17 9,18
+   9,19 10,7 10,8 10,9 10,10 10,11 10,12 10,13 10,14 10,15 10,16 10,17 10,18 10,19 12,0 13,0 13,19
+   14,0 14,7 14,8 14,9 14,10 14,11 14,12 14,13 14,14 14,15 14,16 14,17 14,18 14,19 15,6 15,7 15,8
+   15,9 15,10 15,11 15,12 15,13 15,14 15,15 15,16 15,17 15,18 15,19 16,7 16,8 16,9 16,10 16,11 16,12
+   16,13 16,14 16,15 16,16 16,17 16,18 16,19 19,1 19,19 21,6 21,7 21,8 21,9 21,10 21,11 21,12 21,13
+   21,14 21,15 21,16 21,17 21,18 21,19 22,8 22,18 22,19 23,18 23,19 24,1 24,4 24,8 24,11 24,16 24,18
+   25,0 25,1 25,5 25,18 25,19 26,3 26,18 26,19 27,3 27,5 27,9 27,11 27,12 27,13 27,14 27,15 27,16
    27,17 27,18 27,19 28,4 28,5 28,6 28,7 28,9 28,10 28,11 28,12 28,13 28,14 28,15 28,17 28,18 28,19
-   29,0 29,4 29,5 29,6 29,7 29,8 29,9 29,10 29,11 29,12 29,13 29,14 29,15 29,16 29,17 29,18 29,19
+   29,0 29,4 29,5 29,6 29,7 29,8 29,9 29,10 29,11 29,12 29,13 29,16 29,17 29,18 29,19
 
 Release 1.0 had the release run and seeds 1 to 15 on its build, seeds 9 to 15 run in this work on
 the clean checkout of commit 7f680be; all passed. Seeds 9 to 15 added 4, 6, 8, 5, 1, 3 and 2 new
