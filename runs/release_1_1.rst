@@ -229,7 +229,7 @@ Sign-off
    * - ``signoff run signoff/limestone_rip_1_1.toml --only drc --seed N``, the plain draw and N = 1
        to 5, on the development build
      - all six passed with no violation (DRC windows below)
-   * - the same with N = 6 to 8, on the development build of commit 4ad502f (the same ECO layout)
+   * - the same with N = 6 to 8, on the development build (the same ECO layout)
      - all three passed with no violation (DRC windows below)
    * - ``.ci/run`` on a clean clone of main at 5336adf, empty HOME and only the system paths
      - passed in 2,477 s, beside the clean-checkout sign-off and DRC runs; it now runs the
