@@ -66,11 +66,12 @@ WORKLOAD_RUN  = +test=workload +seed=1
 IDLE_RUN      = +test=idle +seed=2
 
 .PHONY: own-checks scan-shift clock-slew trunk-layers idle-power slvt-share
-.PHONY: own-checks-bad scan-shift-bad clock-slew-bad trunk-layers-bad idle-power-bad slvt-share-bad
+.PHONY: own-checks-bad scan-shift-bad clock-slew-bad trunk-layers-bad idle-power-bad idle-power-dump-bad slvt-share-bad
 
 own-checks: scan-shift clock-slew trunk-layers idle-power slvt-share clock-figures
 
-own-checks-bad: scan-shift-bad clock-slew-bad trunk-layers-bad idle-power-bad slvt-share-bad clock-figures-bad
+own-checks-bad: scan-shift-bad clock-slew-bad trunk-layers-bad idle-power-bad idle-power-dump-bad slvt-share-bad \
+                clock-figures-bad
 
 $(PLACED_NETLIST): $(PLACED_LAYOUT)
 	mkdir -p $(LOG_DIR)
@@ -141,6 +142,14 @@ idle-power-bad: $(POWER_NETLIST)
 	mkdir -p $(CHECK_DIR)
 	! $(IDLE_POWER) --idle "$(WORKLOAD_RUN)" --work $(CHECK_DIR)/idle_power_bad > $(CHECK_DIR)/idle_power_bad.log
 	grep -q '^FAIL idle_power: idle power over' $(CHECK_DIR)/idle_power_bad.log
+
+# a dump that the simulator never turned off cannot be cut to its window
+idle-power-dump-bad:
+	mkdir -p $(CHECK_DIR)
+	cp tests/cases/power_dump_bad.vcd $(CHECK_DIR)/power_dump_bad.vcd
+	! python3 -c 'import sys; sys.path.insert(0, "checks"); import idle_power; \
+	  idle_power.cut_dump("$(CHECK_DIR)/power_dump_bad.vcd", 2.0)' > $(CHECK_DIR)/power_dump_bad.log
+	grep -q '^FAIL idle_power: .* has no \$$dumpoff' $(CHECK_DIR)/power_dump_bad.log
 
 slvt-share:
 	python3 checks/vt_share.py --limit-pct $(SLVT_LIMIT_PCT) $(FINAL_NETLIST)

@@ -40,6 +40,30 @@ def run(command, folder, log_name, environment=None):
     return result
 
 
+# The simulator keeps the dump file open after $dumpoff and ends it with the run's last time, and the
+# power tool averages over the whole file, so each dump is cut at its $dumpoff to cover the window
+# alone. Its times are in picoseconds.
+def cut_dump(path, end_ns):
+    cut = path + ".cut"
+    last = None
+    ended = False
+    with open(path, "rb") as dump, open(cut, "wb") as out:
+        for line in dump:
+            if line.startswith(b"$dumpoff"):
+                ended = True
+                break
+            if line.startswith(b"#"):
+                last = int(line[1:])
+            out.write(line)
+    if not ended:
+        os.remove(cut)
+        fail("%s has no $dumpoff" % path)
+    if last != round(end_ns * 1000):
+        os.remove(cut)
+        fail("%s ends at %s ps, not at the window's end %.1f ns" % (path, last, end_ns))
+    os.replace(cut, path)
+
+
 def window(output, test):
     figures = dict(re.findall(r"^FIGURE (\w+) ([-0-9.]+)", output, re.M))
     try:
@@ -113,6 +137,7 @@ def main():
             fail("netlist run of %s failed (see %s/netlist.log)" % (test, folder))
         if window(result.stdout, test) != span:
             fail("netlist run of %s has another window than the RTL" % test)
+        cut_dump(os.path.join(folder, "dump.vcd"), span[1])
         print("activity %s from %s, %.1f to %.1f ns" % (role, test, span[0], span[1]))
         dumps += [role, os.path.join(folder, "dump.vcd")]
 
@@ -133,6 +158,10 @@ def main():
                  re.findall(r"^power %s (\w+) cells_mw ([0-9.eE+-]+)" % name, result.stdout, re.M)}
         if result.returncode != 0 or sorted(power) != sorted(roles) or power["full"] <= 0:
             fail("no power at %s (see %s/power_%s.log)" % (name, work, name))
+        # a clock whose period in a dump differs from the constraints means the activity is misread
+        if "STA-1452" in result.stdout:
+            fail("a clock's period in a dump differs from the constraints at %s (see %s/power_%s.log)"
+                 % (name, work, name))
         for role in roles:
             print("cell_power_mw %s %s %.3f" % (name, role, power[role]))
         ratios[name] = 100.0 * power["idle"] / power["full"]
