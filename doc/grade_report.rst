@@ -107,10 +107,10 @@ Clock trunks, power and thresholds
      - 98.83% (``make trunk-layers``)
    * - idle power over full load, typical
      - at most 15%
-     - 4.97% (``make idle-power``)
+     - 4.54% (``make idle-power``)
    * - idle power over full load, SS
      - at most 15%
-     - 10.25% (``make idle-power``)
+     - 7.05% (``make idle-power``)
    * - SLVT share of cells
      - at most 25%
      - 0.77% (``make slvt-share``)
@@ -145,8 +145,8 @@ transitions change as below; the outline, the grid and the derates do not.
      - 98.83%
      - 98.82%
    * - idle power over full load, SS and typical
-     - 10.25%, 4.97%
-     - 11.87%, 5.62%
+     - 7.05%, 4.54%
+     - 7.26%, 4.57%
    * - SLVT share of cells
      - 0.77%
      - 1.05%

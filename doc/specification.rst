@@ -1142,8 +1142,9 @@ Leakage recovery after routing moves every data cell with setup slack to spare t
 flavour of the same footprint (SLVT to LVT, LVT to RVT), keeping 10 ps of setup slack and output
 edges under 55 ps. Routing leaves the worst setup slack anywhere from 5 to 30 ps in runs of one
 netlist, so where it is under 12 ps the late paths' cells first take the next faster flavour of
-their footprint, and recovery starts from 12 ps. Clock-tree cells keep their flavour. Cell leakage made up 94.6% of the idle
-standard-cell power at SS before this step (run 22), so the idle ratio at SS depends on it. Placed timing at SS, with scan flops, gates, derates and uncertainty, must be
+their footprint, and recovery starts from 12 ps. Clock-tree cells keep their flavour. Leakage is a large share of the idle
+standard-cell power at SS (0.63 of 1.58 mW on the release 1.0 layout, after this step), so the idle
+ratio at SS depends on it. Placed timing at SS, with scan flops, gates, derates and uncertainty, must be
 within 5% of the period (43 ps) before routing starts.
 
 Scan

@@ -129,6 +129,9 @@ From the log of ``make signoff``:
    formal hist_bank count: PASS in 831 s
    (make formal-bad: each of the 25 broken copies fails as intended)
 
+The idle ratios in this log were read over the whole dump file, not the window alone. Over the
+window they are 7.05% at SS and 4.54% typical (runs/idle_power_window.rst).
+
 Against run 24
 --------------
 

@@ -206,6 +206,19 @@ Sign-off
 
    * - Run
      - Result
+   * - ``make gds`` and ``make signoff`` on a clean checkout of commit 39ec3e0, with build/ empty
+       (2 h 41 min for ``make signoff``)
+     - rebuilt release 1.0 and the ECO layout with the same final DEFs and netlists as the
+       development build. Both runs of the sign-off command ended in SIGNOFF PASS: release 1.0 with
+       31 checks (antenna, rebuilt and levels not applicable), release 1.1 with 30 (antenna,
+       rebuilt, levels and faults not applicable), record passing for both. The project's scripts
+       on both layouts, the hand-off views and their check, the assertion copies, proofs and broken
+       proofs passed, and make ended with status 0.
+   * - ``make idle-power idle-power-bad idle-power-dump-bad`` on the same checkout brought to
+       commit 13d4be8, which corrects the idle-power script, for both layouts
+     - PASS on both: 7.05% at SS and 4.54% typical on release 1.0, 7.26% and 4.57% on release 1.1,
+       the figures of the development build; the workload given as the idle run fails on both, and
+       a dump with no ``$dumpoff`` fails
    * - ``make gds`` and ``make signoff`` on a clean checkout of commit 1d028b3, with
        build/ empty
      - rebuilt release 1.0 with a final DEF byte for byte that of the release build of commit
@@ -235,7 +248,9 @@ Sign-off
      - passed in 2,477 s, beside the clean-checkout sign-off and DRC runs; it now runs the
        function checks of release 1.1 and builds its ECO layout as well
 
-The whole run of release 1.1 ended:
+The clean checkout of commit 39ec3e0 ended with ``SIGNOFF PASS limestone_rip: 31 passed`` and
+``SIGNOFF PASS limestone_rip_1_1: 30 passed``. The whole run of release 1.1 on the checkout of
+commit 37ade59 ended:
 
 .. code-block:: text
 
@@ -387,8 +402,8 @@ Before and after
      - 123.1 mW
      - 123.2 mW
    * - idle over full load, SS and typical
-     - 10.25%, 4.97%
-     - 11.87%, 5.62%
+     - 7.05%, 4.54% (runs/idle_power_window.rst)
+     - 7.26%, 4.57%
    * - SLVT share
      - 0.77%
      - 1.05%
@@ -418,8 +433,12 @@ one-load output gained the copied gate eco__086323_, 3.1 ps at remap56646, whose
 went from 1.53 to 2.09 fF, and the rest over the other stages. Sign-off's own worst path starts at
 g_bank[2].result_count[2], whose output likewise gained a copied gate (eco__084354_) beside its one
 load, and its second, cold_queue.write_pointer[1] to a clock gate's enable, is among the traced
-paths. A tap buffer's input would load such a net about as much as the gate does; none was tried. Idle power at SS rose by 1.6 points, and the share of it that the new flops,
-taps and repair buffers take was not broken down.
+paths. A tap buffer's input would load such a net about as much as the gate does; none was tried.
+
+Idle power over full load at SS went from 7.05% to 7.26% (runs/idle_power_window.rst, which also
+gives why the figures first recorded here, 10.25% and 11.87%, were misread). ``make
+eco-power-breakdown`` puts the 0.058 mW rise of idle power on the ECO's own cells, almost all of it
+their leakage.
 
 Not checked or left open
 ------------------------
@@ -443,7 +462,6 @@ Not checked or left open
 - The list of changed registers is named by hand from the RTL difference. The plan's own check only
   catches a cone that reads a new leaf; the equivalence proof of the ECO netlist with the patched
   netlist is what shows the list complete.
-- The rise of idle power was not broken down by cell.
 - The repair step's list of its own cells also names the 28 SRAM macros, since its held list leaves
   macros out. The post-route step frees every cell on that list and the nets on its pins, so its
   repair could buffer start nets into SRAM pins, and did on two: load_slew65689 and load_slew65692
