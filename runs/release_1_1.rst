@@ -244,6 +244,8 @@ Sign-off
      - all six passed with no violation (DRC windows below)
    * - the same with N = 6 to 8, on the development build (the same ECO layout)
      - all three passed with no violation (DRC windows below)
+   * - ``.ci/run`` on a clean clone of main at 8a4f3b0, empty HOME and only the system paths
+     - passed in 2,330 s
    * - ``.ci/run`` on a clean clone of main at 5336adf, empty HOME and only the system paths
      - passed in 2,477 s, beside the clean-checkout sign-off and DRC runs; it now runs the
        function checks of release 1.1 and builds its ECO layout as well
