@@ -15,6 +15,11 @@ SYNTH_LIBS    = $(foreach vt,$(SYNTH_VT),\
                 $(MACRO_LIBS)
 SYNTH_LEFS    = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(MACRO_LEFS)
 SYNTH_EFFORT ?= medium
+# a setting other than release 1.0's is written into the synthesis inputs, so that a change redoes it
+SYNTH_SETTINGS = $(if $(filter-out medium,$(SYNTH_EFFORT)),effort $(SYNTH_EFFORT))
+# Release 1.2 synthesizes at high effort: release 1.0's netlist missed the clock by 40 ps by the
+# synthesis estimate, and layout added 62% to its cells, most of them buffers for setup.
+R12_SYNTH_SETTINGS = SYNTH_EFFORT=high
 SYNTH_HINTS   = $(RESULTS_DIR)/1_2_hints
 
 $(SYNTH_NETLIST): $(SYNTH_INPUTS)
