@@ -29,8 +29,11 @@ SYNTH_INPUTS = $(RESULTS_DIR)/1_2_yosys.inputs
 
 include tools/tools.mk
 
+# Release 1.2 builds with its own flow settings and hooks (flow/release_1_2/), named here by its rules.
+FLOW_CONFIG ?= flow/config.mk
+
 ORFS = $(MAKE) --no-print-directory -C $(WORK_HOME) -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_HOME=$(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(WORK_HOME) FLOW_HOME=$(FLOW_HOME) \
        PROJECT_DIR=$(CURDIR) NUM_BANKS=$(NUM_BANKS) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
        -o $(SYNTH_NETLIST) -o $(RESULTS_DIR)/1_2_yosys.sdc
 
@@ -46,11 +49,13 @@ synth: $(SYNTH_NETLIST)
 # stage after it, so that make restarts the flow there. The netlist counts as the input of stage 1.
 STAGE_1_FILES = $(SYNTH_NETLIST)
 STAGE_2_FILES = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl \
-                flow/routing.tcl $(SYNTH_SDC)
+                flow/routing.tcl $(SYNTH_SDC) $(filter-out flow/config.mk,$(FLOW_CONFIG))
 STAGE_3_FILES = flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl
 STAGE_4_FILES = flow/cts.tcl flow/cts_repair.tcl flow/scan_order.tcl flow/timing_repair.tcl
 STAGE_5_FILES = flow/global_route.tcl flow/fill.tcl tools/trunk_layers.tcl
 STAGE_6_FILES = flow/final.tcl flow/leakage_recovery.tcl flow/hold_recovery.tcl
+# a flow configuration of its own adds its hooks to the stages that run them
+$(foreach stage,2 3 4 5 6,$(eval STAGE_$(stage)_FILES += $(FLOW_STAGE_$(stage)_FILES)))
 STAGE_1_CLEAR = 1_synth.* [2-6]_*
 $(foreach stage,2 3 4 5 6,$(eval STAGE_$(stage)_CLEAR = [$(stage)-6]_*))
 
@@ -58,6 +63,7 @@ $(foreach stage,2 3 4 5 6,$(eval STAGE_$(stage)_CLEAR = [$(stage)-6]_*))
 $(SYNTH_INPUTS): FORCE
 	mkdir -p $(dir $@)
 	sha1sum $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl > $@.new
+	$(if $(SYNTH_SETTINGS),echo '$(SYNTH_SETTINGS)' >> $@.new)
 	cmp -s $@.new $@ || mv $@.new $@
 	rm -f $@.new
 
@@ -114,7 +120,7 @@ glance-picture: gds
 	openroad -threads 1 -no_init -exit flow/glance.tcl > $(LOG_DIR)/glance_picture.log
 
 check: $(PLACED_DEF)
-	CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=flow/config.mk NUM_BANKS=$(NUM_BANKS) \
+	CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=flow/config.mk NUM_BANKS=$(NUM_BANKS) $(CHECK_FLOORPLAN_SETTINGS) \
 	$(OPENROAD_EXE) -exit flow/check_floorplan.tcl
 
 # a square die with a lane pin on the east edge must fail the die, outline and pin checks
@@ -155,3 +161,4 @@ include handoff/handoff.mk
 include checks/assertions.mk
 include formal/formal.mk
 include eco/eco.mk
+include flow/release_1_2/release.mk

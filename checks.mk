@@ -166,6 +166,9 @@ slvt-share-bad:
 # the routed database ahead of the leakage recovery, which the frozen check compares the final layout with
 RECOVERY_START = $(RESULTS_DIR)/6_1_fill.def
 
+.PHONY: recovery-start
+recovery-start: $(RECOVERY_START)
+
 $(RECOVERY_START): $(RESULTS_DIR)/6_1_fill.odb
 	DESIGN_DEF=$@ DESIGN_ODB=$< $(OPENROAD_EXE) -exit flow/write_def.tcl > $(LOG_DIR)/6_1_fill_def.log
 
