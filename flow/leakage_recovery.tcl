@@ -82,6 +82,10 @@ foreach inst [$block getInsts] {
 # Sign-off read 2.9 to 4.3 ps more than the flow's extraction here (runs 24 and 33), and at 8 ps run
 # 33 signed off at 10.9 ps, under run 24's 11.9 ps.
 set recovery_margin     10
+# release 1.2 keeps more in hand for its setup goal (LEAKAGE_RECOVERY_FLOOR); release 1.0 leaves it unset
+if {[info exists ::env(LEAKAGE_RECOVERY_FLOOR)]} {
+  set recovery_margin $::env(LEAKAGE_RECOVERY_FLOOR)
+}
 set recovery_slew_limit 55
 set recovery_thresholds {200 140 100 70 50 35 25}
 
@@ -89,6 +93,9 @@ set recovery_thresholds {200 140 100 70 50 35 25}
 # cells on the late paths first take the next faster flavour of their footprint, so that recovery
 # starts from a margin that the run does not decide.
 set recovery_target 12
+if {[info exists ::env(LEAKAGE_RECOVERY_TARGET)]} {
+  set recovery_target $::env(LEAKAGE_RECOVERY_TARGET)
+}
 if {[recovery_worst_slack] < $recovery_target} {
   puts [format "leakage recovery: worst setup slack %.2f, faster flavours up to %s ps" \
     [recovery_worst_slack] $recovery_target]

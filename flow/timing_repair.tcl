@@ -6,13 +6,16 @@
 proc ::repair_timing_helper {args} {
   set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
   set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+  # At a margin of 0 the repair still pads ends that meet hold narrowly (RSZ-9495); a margin just under 0
+  # (release 1.2's HOLD_SECOND_PASS_MARGIN) mends only what misses. Release 1.0 leaves it unset.
+  set second_margin [expr {[info exists ::env(HOLD_SECOND_PASS_MARGIN)] ? $::env(HOLD_SECOND_PASS_MARGIN) : 0}]
 
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$args
 
   set_timing_derate -late -clock -cell_delay 1.05
   repair_timing -hold -hold_margin $hold_margin {*}$args
   set_timing_derate -late -clock -cell_delay [expr {1.05 * 1.05}]
-  repair_timing -hold -hold_margin 0 {*}$args
+  repair_timing -hold -hold_margin $second_margin {*}$args
 
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$args
 }
