@@ -177,7 +177,12 @@ source [file join [file dirname [info script]] scan_order.tcl]
 
 # setup and hold repair
 source [file join [file dirname [info script]] timing_repair.tcl]
+# With HOLD_REPAIR_AFTER_CTS at 0 (release 1.2) hold waits for the global routes: on release 1.2's first
+# layout the hold cells put in here added 16 ps (median) to data ends whose final hold slack was 38 ps.
+# Release 1.0 leaves it unset.
+set ::repair_hold [expr {![info exists ::env(HOLD_REPAIR_AFTER_CTS)] || $::env(HOLD_REPAIR_AFTER_CTS)}]
 repair_timing_helper
+set ::repair_hold 1
 detailed_placement
 estimate_parasitics -placement
 utl::report [format "cts repair: setup slack %.1f ps, hold slack %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -21,3 +21,13 @@ export HOLD_SECOND_PASS_MARGIN = -0.1
 # 16 ps goal at sign-off, which read 2.9 to 6 ps more than the flow's extraction in earlier runs
 export LEAKAGE_RECOVERY_FLOOR  = 14
 export LEAKAGE_RECOVERY_TARGET = 16
+
+# hold after global routing alone: on attempt 1 the hold cells put in after the tree, on placement's
+# estimated wires, padded data ends by 16 ps (median) whose hold slack at the end was 38 ps, and SRAM
+# write-data ends by 29 ps whose slack was 44 ps (release 1.2 record, diagnosis of run 38)
+export HOLD_REPAIR_AFTER_CTS = 0
+
+# placement density: the cells and macros fill 62% of the core, and at a density of 0.62 the cells
+# spread evenly over all of it (layout picture); at 0.75 the placed wire fell by 8.5% (791,490 to
+# 725,972 um) and the tree's setup repair put in 1,000 fewer buffers (trial of attempt 2)
+export PLACE_DENSITY = 0.75
