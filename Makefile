@@ -53,7 +53,7 @@ STAGE_2_FILES = flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl f
 STAGE_3_FILES = flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl
 STAGE_4_FILES = flow/cts.tcl flow/cts_repair.tcl flow/scan_order.tcl flow/timing_repair.tcl
 STAGE_5_FILES = flow/global_route.tcl flow/fill.tcl tools/trunk_layers.tcl
-STAGE_6_FILES = flow/final.tcl flow/leakage_recovery.tcl flow/hold_recovery.tcl
+STAGE_6_FILES = flow/final.tcl flow/leakage_recovery.tcl flow/hold_recovery.tcl flow/recovery_procs.tcl
 # a flow configuration of its own adds its hooks to the stages that run them
 $(foreach stage,2 3 4 5 6,$(eval STAGE_$(stage)_FILES += $(FLOW_STAGE_$(stage)_FILES)))
 STAGE_1_CLEAR = 1_synth.* [2-6]_*

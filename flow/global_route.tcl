@@ -5,3 +5,9 @@ source $::env(FASTROUTE_TCL)
 if {[info exists ::env(TRUNK_LAYER_HOOK)] && [llength [info commands set_net_routing]]} {
   source $::env(TRUNK_LAYER_HOOK)
 }
+
+# release 1.2: slower flavours ahead of hold repair on the global routes (FLAVOUR_BEFORE_HOLD); release
+# 1.0 leaves it unset
+if {[info exists ::env(FLAVOUR_BEFORE_HOLD)] && $::env(FLAVOUR_BEFORE_HOLD)} {
+  source $::env(PROJECT_DIR)/flow/release_1_2/flavour_before_hold.tcl
+}

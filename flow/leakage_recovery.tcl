@@ -9,73 +9,12 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_recovery.spef
 read_spef $::env(RESULTS_DIR)/6_recovery.spef
 
-# The fast corner's RVT XOR2 and XNOR2 views lack an arc, which would leave hold through them untimed.
-proc recovery_slower_master {name} {
-  if {[regexp {^X(N)?OR2x} $name]} {
-    return ""
-  }
-  if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower]} {
-    return $slower
-  }
-  if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} {
-    return $slower
-  }
-  return ""
-}
-
-proc recovery_worst_slack {} {
-  return [expr {[sta::worst_slack_cmd max] * 1e12}]
-}
-
-proc recovery_instance_slack {inst} {
-  set worst 1e30
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-    set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack] && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-proc recovery_output_slew {inst} {
-  set worst 0.0
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
-    set slew [get_property $pin slew_max]
-    if {[string is double -strict $slew] && $slew > $worst} {
-      set worst $slew
-    }
-  }
-  return $worst
-}
-
-# clock tree cells keep their flavour, so that latency and skew stay as built
-proc recovery_drives_clock {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
+source [file join [file dirname [info script]] recovery_procs.tcl]
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-set candidates {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE"} {
-    continue
-  }
-  if {[recovery_slower_master [$master getName]] eq "" || [recovery_drives_clock $inst]} {
-    continue
-  }
-  lappend candidates $inst
-}
+set candidates [recovery_candidates]
 
 # Setup slack is kept at 10 ps or at its starting value if that is lower, and a cell whose output edge
 # is already over 55 ps keeps its flavour, so that the 80 ps data transition limit is not approached.
@@ -118,43 +57,7 @@ set hold_swapped [hold_recovery $hold_recovery_target $floor $recovery_slew_limi
 puts [format "hold recovery: %d cells slower, worst fast-corner hold %.2f -> %.2f ps, worst setup slack %.2f" \
   $hold_swapped $hold_before [hold_recovery_worst] [recovery_worst_slack]]
 
-set total 0
-foreach threshold $recovery_thresholds {
-  set swapped {}
-  foreach inst $candidates {
-    set name [[$inst getMaster] getName]
-    set slower [recovery_slower_master $name]
-    if {$slower eq ""} {
-      continue
-    }
-    if {[recovery_instance_slack $inst] > $threshold && [recovery_output_slew $inst] < $recovery_slew_limit} {
-      $inst swapMaster [$db findMaster $slower]
-      lappend swapped [list $inst $name]
-    }
-  }
-
-  # cells of this step on paths that fell below the floor go back, worst first
-  set reverted 0
-  for {set round 0} {$round < 20 && [recovery_worst_slack] < $floor} {incr round} {
-    set kept {}
-    foreach entry $swapped {
-      lassign $entry inst name
-      if {[recovery_instance_slack $inst] < $floor} {
-        $inst swapMaster [$db findMaster $name]
-        incr reverted
-      } else {
-        lappend kept $entry
-      }
-    }
-    if {[llength $kept] == [llength $swapped]} {
-      break
-    }
-    set swapped $kept
-  }
-  incr total [llength $swapped]
-  puts [format "leakage recovery: threshold %s ps, %d cells slower, %d put back, worst setup slack %.2f" \
-    $threshold [llength $swapped] $reverted [recovery_worst_slack]]
-}
+set total [recovery_swap $candidates $recovery_thresholds $floor $recovery_slew_limit]
 
 if {[recovery_worst_slack] < $floor} {
   puts [format "leakage recovery: worst setup slack %.2f below the floor %.2f" [recovery_worst_slack] $floor]

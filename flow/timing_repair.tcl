@@ -10,12 +10,21 @@ proc ::repair_timing_helper {args} {
   # (release 1.2's HOLD_SECOND_PASS_MARGIN) mends only what misses. Release 1.0 leaves it unset.
   set second_margin [expr {[info exists ::env(HOLD_SECOND_PASS_MARGIN)] ? $::env(HOLD_SECOND_PASS_MARGIN) : 0}]
 
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$args
+  # release 1.2 may give the setup repairs options of its own (SETUP_REPAIR_ARGS); release 1.0 leaves it unset
+  set setup_args [expr {[info exists ::env(SETUP_REPAIR_ARGS)] ? $::env(SETUP_REPAIR_ARGS) : ""}]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_args {*}$args
 
-  set_timing_derate -late -clock -cell_delay 1.05
-  repair_timing -hold -hold_margin $hold_margin {*}$args
-  set_timing_derate -late -clock -cell_delay [expr {1.05 * 1.05}]
-  repair_timing -hold -hold_margin $second_margin {*}$args
+  # ::repair_hold 0 leaves hold to a later call (release 1.2 repairs it after global routing alone)
+  if {![info exists ::repair_hold] || $::repair_hold} {
+    # release 1.2 slows cells with setup slack to spare first, on the global routes (flavour_before_hold)
+    if {[llength [info commands ::flavour_before_hold]]} {
+      ::flavour_before_hold
+    }
+    set_timing_derate -late -clock -cell_delay 1.05
+    repair_timing -hold -hold_margin $hold_margin {*}$args
+    set_timing_derate -late -clock -cell_delay [expr {1.05 * 1.05}]
+    repair_timing -hold -hold_margin $second_margin {*}$args
+  }
 
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$args
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_args {*}$args
 }

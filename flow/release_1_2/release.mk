@@ -10,7 +10,8 @@ R12_CONFIG  = signoff/limestone_rip_1_2.toml
 # the hooks of release 1.2, by the stage that runs them
 R12_FLOW    = FLOW_CONFIG=flow/release_1_2/config.mk \
               CHECK_FLOORPLAN_SETTINGS=CHECK_UTILIZATION=report \
-              FLOW_STAGE_3_FILES="flow/release_1_2/place_skip_io.tcl flow/release_1_2/pins.tcl flow/release_1_2/pins_1_0.tcl"
+              FLOW_STAGE_3_FILES="flow/release_1_2/place_skip_io.tcl flow/release_1_2/pins.tcl flow/release_1_2/pins_1_0.tcl" \
+              FLOW_STAGE_5_FILES="flow/release_1_2/flavour_before_hold.tcl flow/recovery_procs.tcl"
 R12_MAKE    = $(MAKE) --no-print-directory -C $(R12_SRC) WORK_HOME=$(R12_WORK) THREADS=$(THREADS) ECO_COPY=1 $(R12_FLOW) \
               $(R12_SYNTH_SETTINGS)
 
@@ -80,3 +81,55 @@ r12-cell-growth:
 # the routed database ahead of leakage recovery, which the frozen check compares with
 r12-recovery-start:
 	$(R12_MAKE) recovery-start
+
+# hand-off views of release 1.2, built and checked by the copy's own rules into build/r12/flow/handoff
+.PHONY: r12-handoff r12-handoff-check r12-pin-compare r12-pin-compare-bad
+r12-handoff: r12-gds
+	$(R12_MAKE) handoff
+
+r12-handoff-check: r12-gds
+	$(R12_MAKE) handoff-check
+
+# Release 1.2's abstract LEF carries release 1.0's pins: names, directions, layers and shapes.
+R12_HANDOFF_LEF = $(R12_WORK)/handoff/$(DESIGN).lef
+r12-pin-compare: $(HANDOFF_DIR)/$(DESIGN).lef r12-handoff
+	cd handoff && python3 compare_lef_pins.py $(HANDOFF_DIR)/$(DESIGN).lef $(R12_HANDOFF_LEF)
+
+# a LEF with one pin moved
+r12-pin-compare-bad:
+	mkdir -p $(CHECK_DIR)
+	! (cd handoff && python3 compare_lef_pins.py ../tests/cases/handoff_bad.lef ../tests/cases/lef_pins_moved.lef) \
+	  > $(CHECK_DIR)/lef_pins_bad.log
+	grep -q '^FAIL lef_pins: pin clk shapes' $(CHECK_DIR)/lef_pins_bad.log
+
+# the early check of the placed layout, the final database check and the equivalence proof
+.PHONY: r12-early r12-flow-check r12-equiv r12-xcheck
+r12-early: r12-place
+	signoff run $(R12_CONFIG) --early $(R12_RESULTS)/3_place.def
+
+r12-flow-check: r12-gds
+	$(R12_MAKE) flow-check
+
+r12-equiv: r12-gds
+	$(R12_MAKE) equiv
+
+# Sign-off of release 1.2: the command's checks, then the project's own scripts on its layout and its
+# hand-off views. The comparison of its LEF with release 1.0's runs after both are built (make signoff).
+.PHONY: r12-signoff r12-release
+r12-signoff: r12-gds
+	status=0; \
+	$(R12_MAKE) recovery-start || status=1; \
+	signoff run $(R12_CONFIG) -j 4 || status=1; \
+	$(MAKE) --no-print-directory -k r12-own-checks r12-handoff-check || status=1; \
+	exit $$status
+
+# the release bars, on the same build
+r12-release: r12-gds
+	$(R12_MAKE) recovery-start
+	signoff run $(R12_CONFIG) --release -j 4
+
+# The project's hand-off targets take release 1.2 along, as they take release 1.1 (eco/eco.mk).
+ifeq ($(ECO_COPY)$(ECO_WITH_HANDOFF),1)
+handoff: r12-handoff
+handoff-check: r12-handoff-check
+endif
