@@ -2,8 +2,10 @@ foreach lib $::env(SYNTH_LIBS) {
   read_liberty $lib
 }
 set_dont_use $::env(SYNTH_DONT_USE)
-# inferred clock gates take the LVT x2 gate alone, while repair in the flow keeps every ICG barred
-unset_dont_use ICGx2_ASAP7_75t_L
+# inferred clock gates take one gate alone (the LVT x2 gate unless SYNTH_CLOCK_GATE names another), while
+# repair in the flow keeps every ICG barred
+set clock_gate [expr {[info exists ::env(SYNTH_CLOCK_GATE)] ? $::env(SYNTH_CLOCK_GATE) : "ICGx2_ASAP7_75t_L"}]
+unset_dont_use $clock_gate
 
 read_lef $::env(TECH_LEF)
 foreach lef $::env(SYNTH_LEFS) {
@@ -25,7 +27,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_dont_touch [get_cells -hierarchical *u_icg]
 
 # clock gates from register enables
-set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 4
+set_clock_gating -cells $clock_gate -min_bits 4
 
 # inner stages and clock gate hints guide the equivalence proof of the layout's netlist
 file delete -force $::env(SYNTH_HINTS)

@@ -16,10 +16,15 @@ SYNTH_LIBS    = $(foreach vt,$(SYNTH_VT),\
 SYNTH_LEFS    = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(MACRO_LEFS)
 SYNTH_EFFORT ?= medium
 # a setting other than release 1.0's is written into the synthesis inputs, so that a change redoes it
-SYNTH_SETTINGS = $(if $(filter-out medium,$(SYNTH_EFFORT)),effort $(SYNTH_EFFORT))
+SYNTH_CLOCK_GATE ?= ICGx2_ASAP7_75t_L
+SYNTH_SETTINGS = $(if $(filter-out medium,$(SYNTH_EFFORT)),effort $(SYNTH_EFFORT)) \
+                 $(if $(filter-out ICGx2_ASAP7_75t_L,$(SYNTH_CLOCK_GATE)),clock gate $(SYNTH_CLOCK_GATE))
 # Release 1.2 synthesizes at high effort: release 1.0's netlist missed the clock by 40 ps by the
-# synthesis estimate, and layout added 62% to its cells, most of them buffers for setup.
-R12_SYNTH_SETTINGS = SYNTH_EFFORT=high
+# synthesis estimate, and layout added 62% to its cells, most of them buffers for setup. Its inferred
+# clock gates are the SLVT x2 gate, whose enable setup at SS is about 10 ps shorter and whose clock to
+# gated clock is faster: after the tree, the enables of inferred gates were the worst ends (183 ps short
+# in release 1.2's attempt 1) and the tree's setup repair put in over 7,000 buffers for them and others.
+R12_SYNTH_SETTINGS = SYNTH_EFFORT=high SYNTH_CLOCK_GATE=ICGx2_ASAP7_75t_SL
 SYNTH_HINTS   = $(RESULTS_DIR)/1_2_hints
 
 $(SYNTH_NETLIST): $(SYNTH_INPUTS)
@@ -28,7 +33,7 @@ $(SYNTH_NETLIST): $(SYNTH_INPUTS)
 	SYNTH_SDC=$(abspath $(SYNTH_SDC)) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef SYNTH_LEFS="$(SYNTH_LEFS)" \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_REPORTS=$(REPORTS_DIR) SYNTH_NETLIST=$@ \
-	SYNTH_HINTS=$(SYNTH_HINTS) \
+	SYNTH_HINTS=$(SYNTH_HINTS) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
 	$(GATESYN) --run-record $(LOG_DIR)/1_synth_netlist.run.json tools/synth.tcl 2> $(LOG_DIR)/1_synth_netlist.log
 	cp $(SYNTH_SDC) $(RESULTS_DIR)/1_2_yosys.sdc
 
