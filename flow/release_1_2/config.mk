@@ -7,11 +7,12 @@ include $(PROJECT_DIR)/flow/config.mk
 export PRE_IO_PLACEMENT_TCL =
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/release_1_2/place_skip_io.tcl
 
-# placement: the timing-driven placement's first repair, at overflow 0.3 on a half-spread placement,
-# added 16% of the cell area (GPL-0107), and at the end of release 1.0's layout 70% of the buffers that
-# placement kept sat on paths with 100 ps of setup slack or more (release 1.2 record, diagnosis). Only the
-# repair at overflow 0.18 and below is kept; setup repair after detailed placement mends what misses.
-export GPL_KEEP_OVERFLOW = 0.2
+# placement: the timing-driven placement's repair added 16% of the cell area (GPL-0107) and kept 22,000
+# buffers and inverters, of which 14,000 sat on paths with 100 ps of setup slack or more at the end of
+# attempts 1 to 3 (release 1.2 record, diagnosis); kept only at overflow 0.2 and below (attempt 1), it
+# came at 0.2 with the same area. Placement keeps none of it (attempt 4): it still weights nets by
+# timing, and the resize and setup repair after it mend slew, load and setup on the placed wires.
+export GPL_KEEP_OVERFLOW = 0
 
 # hold: the second hold pass, at the slow corner's derate, padded 1,502 ends that met hold narrowly
 # (RSZ-9495) after global routing; just under 0 it mends only what misses there
@@ -31,3 +32,12 @@ export HOLD_REPAIR_AFTER_CTS = 0
 # spread evenly over all of it (layout picture); at 0.75 the placed wire fell by 8.5% (791,490 to
 # 725,972 um) and the tree's setup repair put in 1,000 fewer buffers (trial of attempt 2)
 export PLACE_DENSITY = 0.75
+
+# flavours ahead of hold repair: on attempt 2 hold repair after global routing still put in 3,344 cells,
+# while leakage recovery later slows most data cells anyway (94,859 cells in attempt 1); cells with
+# setup slack to spare take the slower flavour on the global routes first (flavour_before_hold.tcl)
+export FLAVOUR_BEFORE_HOLD = 1
+
+# hold margin: at 10 ps the worst fast-corner hold ended at 9.7 to 9.9 ps in attempts 1 to 3 (sign-off
+# 9.67 ps on attempt 1, a scan hop from a flop's QN to the next SI), under the 12 ps goal; 13 ps
+export HOLD_SLACK_MARGIN = 13
