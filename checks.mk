@@ -5,7 +5,28 @@ DOCS           = $(wildcard doc/*.rst runs/*.rst README.rst)
 
 .PHONY: ci docs function early
 
-ci: docs function eco-function place early check check-bad gds flow-check flow-check-bad equiv handoff-check-bad eco
+# CI checks the function of release 1.0's sources and of the patched design that releases 1.1 and 1.2
+# share, and builds release 1.2's layout; the frozen layouts of releases 1.0 and 1.1 are rebuilt and
+# signed off by make signoff.
+# The function checks and release 1.2's layout run side by side; the layout's steps run in order, since
+# they share one work folder.
+.PHONY: ci-function ci-layout
+ci: docs
+	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+
+ci-function:
+	$(MAKE) --no-print-directory function
+	$(MAKE) --no-print-directory eco-function
+
+ci-layout:
+	$(MAKE) --no-print-directory r12-early
+	$(MAKE) --no-print-directory r12-check
+	$(MAKE) --no-print-directory check-bad
+	$(MAKE) --no-print-directory r12-flow-check
+	$(MAKE) --no-print-directory flow-check-bad
+	$(MAKE) --no-print-directory r12-equiv
+	$(MAKE) --no-print-directory handoff-check-bad
+	$(MAKE) --no-print-directory r12-pin-compare-bad
 
 docs:
 	for file in $(DOCS); do python3 -m docutils --halt=warning $$file /dev/null || exit 1; done
@@ -172,10 +193,14 @@ recovery-start: $(RECOVERY_START)
 $(RECOVERY_START): $(RESULTS_DIR)/6_1_fill.odb
 	DESIGN_DEF=$@ DESIGN_ODB=$< $(OPENROAD_EXE) -exit flow/write_def.tcl > $(LOG_DIR)/6_1_fill_def.log
 
-# Release 1.0 and the ECO of release 1.1 are signed off side by side, each run at four threads.
+# Releases 1.0, 1.1 (the ECO) and 1.2 are signed off two at a time, each run at four threads; then
+# release 1.2's LEF is compared with release 1.0's, which both runs have built by then.
 .PHONY: signoff-release
 signoff: gds $(RECOVERY_START)
-	$(MAKE) --no-print-directory -k -j 2 signoff-release eco-signoff
+	status=0; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-release eco-signoff r12-signoff || status=1; \
+	$(MAKE) --no-print-directory r12-pin-compare || status=1; \
+	exit $$status
 
 signoff-release: gds $(RECOVERY_START)
 	status=0; \

@@ -347,3 +347,81 @@ record gives the figures of each covering run.
      - moderate
      - CI runs lock, design, bench, coverage and mutants on the ECO configuration as well.
      - CI (``make ci``)
+
+Release 1.2 plan
+================
+
+The plan for release 1.2 (a full layout of the release 1.1 function that removes the cells layout
+adds at their causes, at the same outline, pins, constraints and targets) was reviewed before it was
+filed, and the findings below come from that review; the fixes are part of the plan. They are
+numbered P1 to P7 here, in the order of the review. runs/release_1_2.rst gives the figures of each
+covering run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The floorplan check holds placed utilization to 62 +- 2% of the core. With the outline fixed
+       at RTL freeze, a recovery of 5 to 8% of the cell area takes release 1.2 under the band and
+       fails the check on a design that keeps the outline.
+     - serious
+     - Release 1.2 keeps release 1.0's die and core exactly; the check holds them and reports
+       release 1.2's utilization beside the freeze figure (62.5% on release 1.0's placement). The
+       area goal is 17,400 um2. No padding, no shrink.
+     - ``make r12-check`` on release 1.2's placement; the die-area goal of its sign-off run
+   * - P2
+     - A power goal of 120.0 mW beside a cell power bound of 20.5 mW disagree: from release 1.0 to
+       1.1 the sign-off power moved 0.15 mW with 0.16 mW of cell power and fixed SRAM power, so 20.5
+       mW of cells reads about 121.3 mW.
+     - serious
+     - One power goal on the sign-off figure (at most 121.5 mW, about 8% of the cells' power); the
+       project's power script gives the split.
+     - goals of release 1.2's sign-off run; ``make r12-power-split``
+   * - P3
+     - The flow places only the clock and reset pins by script and the pin placer places the rest
+       from the cell placement, so a new netlist moves them, the LEF differs from release 1.0's and
+       a parent cannot swap the views.
+     - serious
+     - Every signal pin is placed at release 1.0's position, layer and size before the timing-driven
+       placement, from a pin table that a committed script writes from release 1.0's final DEF
+       (flow/pin_table.py, flow/release_1_2/pins_1_0.tcl); the LEF pins are compared.
+     - ``make r12-pin-compare`` (release 1.2's LEF against release 1.0's) and the hand-off view
+       check of release 1.2
+   * - P4
+     - Release 1.0's planted faults patch rtl/ and rebuild release 1.0's netlist and layout, which
+       release 1.2 never reads: copied entries pass on the wrong design, and ``--release`` on
+       release 1.2 fails its faults check.
+     - serious
+     - Release 1.2 has fault entries of its own, each rebuilding its patched copy, netlist or layout
+       from the faulted input in the fault's copy of the project; each seen caught before the
+       release run.
+     - the faults check of ``signoff run signoff/limestone_rip_1_2.toml``
+   * - P5
+     - The recovery figures are sign-off goals, so a goal that three attempts miss leaves the run
+       SIGNOFF OPEN and ``--release`` cannot pass, while the plan called the job done with goals
+       met or listed.
+     - serious
+     - Release 1.2 is released only with SIGNOFF PASS, goals included. A miss after three attempts
+       stays in signoff/pending with its best figure and cause, the README gives release 1.2 as not
+       signed off, and release 1.1 stays the current release.
+     - release 1.2's sign-off run from a clean checkout
+   * - P6
+     - The plan says no margin is given away, yet a hold goal of 10 ps lies under release 1.1's
+       12.2 ps at FF.
+     - minor
+     - Hold goal at least 12 ps; hold cells come out through the flavours and skew of their paths,
+       not through margin.
+     - goals of release 1.2's sign-off run
+   * - P7
+     - Keeping CI near 41 minutes contradicts its 30-minute aim, and the function checks of
+       releases 1.1 and 1.2 would run twice on the same patched design.
+     - minor
+     - The frozen layouts of releases 1.0 and 1.1 move to ``make signoff``; the function checks run
+       once per source set; CI aims at 30 minutes.
+     - CI time on a clean clone

@@ -133,3 +133,21 @@ ifeq ($(ECO_COPY)$(ECO_WITH_HANDOFF),1)
 handoff: r12-handoff
 handoff-check: r12-handoff-check
 endif
+
+# power split of a routed layout (release 1.2 record), at the slow and typical corners, from the
+# parasitics and activity dumps of its idle-power check (make idle-power first)
+PS_SESSION = PS_SDC=constraints/func.sdc PS_SCOPE=power_trace/bench/dut PS_LAYOUT=$(RESULTS_DIR)/6_final.odb \
+             PS_VCDS="full $(CHECK_DIR)/idle_power/full/dump.vcd idle $(CHECK_DIR)/idle_power/idle/dump.vcd"
+.PHONY: power-split r12-power-split
+power-split:
+	mkdir -p $(CHECK_DIR)/power_split
+	for corner in slow typical; do \
+	  $(PS_SESSION) PS_CORNER=$$corner PS_LIBS="$$(eval echo \$$CHECK_LIBS_$$corner)" \
+	    PS_SPEF=$(CHECK_DIR)/idle_power/power_$$corner.spef \
+	    $(CHECK_ROUTER) flow/release_1_2/power_split.tcl > $(CHECK_DIR)/power_split/$$corner.log 2>&1 || \
+	    { tail -5 $(CHECK_DIR)/power_split/$$corner.log; exit 1; }; \
+	  grep -h '^power' $(CHECK_DIR)/power_split/$$corner.log; \
+	done
+
+r12-power-split:
+	$(R12_MAKE) power-split

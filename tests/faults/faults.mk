@@ -16,3 +16,15 @@ fault-scan-order:
 
 fault-trunk-off-layers:
 	FAULT_LAYOUT=$(FINAL_LAYOUT) FAULT_SHARE_PCT=10 $(CHECK_ROUTER) tests/faults/trunk_off_layers.tcl
+
+# the same faults on release 1.2's patched copy and layout
+.PHONY: fault-r12-netlist-only fault-r12-scan-order fault-r12-trunk-off-layers
+
+fault-r12-netlist-only: r12-src
+	$(R12_MAKE) -f Makefile -f tests/faults/faults.mk fault-netlist-only
+
+fault-r12-scan-order:
+	python3 tests/faults/swap_scan_inputs.py $(R12_RESULTS)/6_final.v 2:8 2:20
+
+fault-r12-trunk-off-layers:
+	FAULT_LAYOUT=$(R12_RESULTS)/6_final.odb FAULT_SHARE_PCT=10 $(CHECK_ROUTER) tests/faults/trunk_off_layers.tcl
