@@ -12,6 +12,11 @@ proc ::repair_timing_helper {args} {
 
   # release 1.2 may give the setup repairs options of its own (SETUP_REPAIR_ARGS); release 1.0 leaves it unset
   set setup_args [expr {[info exists ::env(SETUP_REPAIR_ARGS)] ? $::env(SETUP_REPAIR_ARGS) : ""}]
+  # release 1.2 first mends setup by sizes and flavours alone (SETUP_SIZES_FIRST), so that buffers go only
+  # where these fall short; release 1.0 leaves it unset
+  if {[info exists ::env(SETUP_SIZES_FIRST)] && $::env(SETUP_SIZES_FIRST)} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "size,swap,vt_swap" {*}$args
+  }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_args {*}$args
 
   # ::repair_hold 0 leaves hold to a later call (release 1.2 repairs it after global routing alone)

@@ -9,10 +9,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/release_1_2/place_ski
 
 # placement: the timing-driven placement's repair added 16% of the cell area (GPL-0107) and kept 22,000
 # buffers and inverters, of which 14,000 sat on paths with 100 ps of setup slack or more at the end of
-# attempts 1 to 3 (release 1.2 record, diagnosis); kept only at overflow 0.2 and below (attempt 1), it
-# came at 0.2 with the same area. Placement keeps none of it (attempt 4): it still weights nets by
-# timing, and the resize and setup repair after it mend slew, load and setup on the placed wires.
-export GPL_KEEP_OVERFLOW = 0
+# attempts 1 to 3 (release 1.2 record, diagnosis). Kept only at overflow 0.2 and below (attempts 1 to 3),
+# it came at 0.2 with the same area; kept not at all (attempt 4), the resize put in 14,159 buffers for
+# slew and the tree's setup repair 19,096, so placement keeps its repair at 0.2 and below.
+export GPL_KEEP_OVERFLOW = 0.2
 
 # hold: the second hold pass, at the slow corner's derate, padded 1,502 ends that met hold narrowly
 # (RSZ-9495) after global routing; just under 0 it mends only what misses there
@@ -39,5 +39,17 @@ export PLACE_DENSITY = 0.75
 export FLAVOUR_BEFORE_HOLD = 1
 
 # hold margin: at 10 ps the worst fast-corner hold ended at 9.7 to 9.9 ps in attempts 1 to 3 (sign-off
-# 9.67 ps on attempt 1, a scan hop from a flop's QN to the next SI), under the 12 ps goal; 13 ps
-export HOLD_SLACK_MARGIN = 13
+# 9.45 to 9.67 ps, scan hops from a flop's QN to the next SI), under the 12 ps goal; at 13 ps (attempt 5)
+# it ended at 11.89 ps in the flow, for 71 more hold cells than at 10 ps; 16 ps
+export HOLD_SLACK_MARGIN = 16
+
+# setup repair after the tree and on the global routes: sizes, pin swaps and faster flavours first, and
+# buffers only where these fall short (SETUP_SIZES_FIRST). On attempts 1 to 5 the repair after the tree
+# put in 6,494 to 7,514 buffers in one pass for 243 to 277 failing ends (the enables of clock gates and
+# SRAM addresses), while the block uses 1% SLVT against its 25% cap and its idle ratio is 7.3% against 15%.
+export SETUP_SIZES_FIRST = 1
+
+# area and power: the timing-driven placement and the setup repairs give the setup slack beyond their
+# target to area and power (set_opt_config -spend_slack in flow/release_1_2/place_skip_io.tcl); at the
+# end of attempts 1 to 5, 70,000 cells had over 200 ps of setup slack
+export SPEND_SLACK = 1
