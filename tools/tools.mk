@@ -20,11 +20,11 @@ SYNTH_CLOCK_GATE ?= ICGx2_ASAP7_75t_L
 SYNTH_SETTINGS = $(if $(filter-out medium,$(SYNTH_EFFORT)),effort $(SYNTH_EFFORT)) \
                  $(if $(filter-out ICGx2_ASAP7_75t_L,$(SYNTH_CLOCK_GATE)),clock gate $(SYNTH_CLOCK_GATE))
 # Release 1.2 synthesizes at high effort: release 1.0's netlist missed the clock by 40 ps by the
-# synthesis estimate, and layout added 62% to its cells, most of them buffers for setup. Its inferred
-# clock gates are the SLVT x2 gate, whose enable setup at SS is about 10 ps shorter and whose clock to
-# gated clock is faster: after the tree, the enables of inferred gates were the worst ends (183 ps short
-# in release 1.2's attempt 1) and the tree's setup repair put in over 7,000 buffers for them and others.
-R12_SYNTH_SETTINGS = SYNTH_EFFORT=high SYNTH_CLOCK_GATE=ICGx2_ASAP7_75t_SL
+# synthesis estimate, and layout added 62% to its cells, most of them buffers for setup.
+# SYNTH_CLOCK_GATE names the inferred clock gate; the SLVT x2 gate (about 10 ps less enable setup at SS)
+# was tried in release 1.2's attempt 4 and left the worst enable after the tree 177 ps short, against
+# 183 ps, so release 1.2 keeps release 1.0's gate.
+R12_SYNTH_SETTINGS = SYNTH_EFFORT=high
 SYNTH_HINTS   = $(RESULTS_DIR)/1_2_hints
 
 $(SYNTH_NETLIST): $(SYNTH_INPUTS)
