@@ -49,7 +49,12 @@ export HOLD_SLACK_MARGIN = 16
 # SRAM addresses), while the block uses 1% SLVT against its 25% cap and its idle ratio is 7.3% against 15%.
 export SETUP_SIZES_FIRST = 1
 
-# area and power: the timing-driven placement and the setup repairs give the setup slack beyond their
-# target to area and power (set_opt_config -spend_slack in flow/release_1_2/place_skip_io.tcl); at the
-# end of attempts 1 to 5, 70,000 cells had over 200 ps of setup slack
-export SPEND_SLACK = 1
+# area and power: giving the setup slack beyond the target to area and power (set_opt_config
+# -spend_slack, SPEND_SLACK=1 in attempt 7) saved 86 um2 and 433 cells against attempt 6 but built a
+# tree of 3,388 cells against 2,863 and read 122.36 mW against 121.97 at sign-off; it is left off
+export SPEND_SLACK = 0
+
+# clock tree: sinks per leaf cluster up to 24 (the tree builder's default fills clusters up to 64 but
+# its leaves drive 13 sinks at most places); on attempt 6's placement this built 2,605 clock buffers
+# against 2,859 (trial), and the clock is 36% of the cells' power at full load (release 1.1 power split)
+export CTS_ARGS = -sink_clustering_size 24
