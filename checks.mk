@@ -27,6 +27,7 @@ ci-layout:
 	$(MAKE) --no-print-directory r12-equiv
 	$(MAKE) --no-print-directory handoff-check-bad
 	$(MAKE) --no-print-directory r12-pin-compare-bad
+	$(MAKE) --no-print-directory cell-growth-goal-bad
 
 docs:
 	for file in $(DOCS); do python3 -m docutils --halt=warning $$file /dev/null || exit 1; done
@@ -225,7 +226,16 @@ cell-growth:
 	  $(CHECK_ROUTER) checks/cell_growth.tcl > $(GROWTH_DIR)/$${entry%%:*}.log 2>&1 || exit 1; \
 	done
 	python3 checks/cell_growth.py $(foreach entry,$(GROWTH_STAGES),$(firstword $(subst :, ,$(entry)))=$(GROWTH_DIR)/$(firstword $(subst :, ,$(entry))).cells) \
-	  | tee $(GROWTH_DIR)/cell_growth.txt
+	  $(if $(CELL_GROWTH_MAX),--max-placed $(CELL_GROWTH_MAX)) > $(GROWTH_DIR)/cell_growth.txt; \
+	  status=$$?; cat $(GROWTH_DIR)/cell_growth.txt; exit $$status
+
+# three placed cells against a goal of two
+.PHONY: cell-growth-goal-bad
+cell-growth-goal-bad:
+	mkdir -p $(GROWTH_DIR)
+	! python3 checks/cell_growth.py floorplan=tests/cases/cell_growth_goal.cells final=tests/cases/cell_growth_goal.cells \
+	  --max-placed 2 > $(GROWTH_DIR)/cell_growth_goal_bad.log 2>&1
+	grep -q '^FAIL cell_growth: 3 placed cells, over the goal of 2' $(GROWTH_DIR)/cell_growth_goal_bad.log
 
 # a dump with a line that names no area
 cell-growth-bad:

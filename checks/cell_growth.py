@@ -54,6 +54,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("stages", nargs="+", help="STAGE=DUMP, in flow order, the netlist first")
     parser.add_argument("--top", type=int, default=4)
+    parser.add_argument("--max-placed", type=int, help="goal: at most this many placed cells (taps aside)")
     args = parser.parse_args()
 
     stages = []
@@ -94,11 +95,21 @@ def main():
     print(f"placed cells {placed} in {final_stage}, {placed - netlist_count:+d} on the netlist "
           f"({100.0 * (placed - netlist_count) / netlist_count:+.1f}%)")
 
+    goal_failed = False
+    if args.max_placed is not None:
+        if placed > args.max_placed:
+            print(f"FAIL cell_growth: {placed} placed cells, over the goal of {args.max_placed}")
+            goal_failed = True
+        else:
+            print(f"PASS cell_growth: {placed} placed cells, within the goal of {args.max_placed}")
+
     for label in counts:
         if not heads[label]:
             continue
         top = ", ".join(f"{key} {count}" for key, count in heads[label].most_common(args.top))
         print(f"heads of {label}: {top}")
+    if goal_failed:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -61,13 +61,13 @@ r12-diagnosis: r12-src
 
 # the project's own sign-off scripts on release 1.2's layout, by the copy's own rules
 .PHONY: r12-own-checks r12-scan-shift r12-trunk-layers r12-check r12-recovery-start r12-cell-growth
-r12-own-checks:
+r12-own-checks: r12-src
 	$(R12_MAKE) -k own-checks xcheck
 
-r12-scan-shift:
+r12-scan-shift: r12-src
 	$(R12_MAKE) scan-shift
 
-r12-trunk-layers:
+r12-trunk-layers: r12-src
 	$(R12_MAKE) trunk-layers
 
 # floorplan and scan check on release 1.2's placement: same die, core, keep-outs, pins, macros, chains
@@ -75,11 +75,13 @@ r12-trunk-layers:
 r12-check: r12-src
 	$(R12_MAKE) check
 
-r12-cell-growth:
-	$(R12_MAKE) cell-growth
+# placed standard cells, taps, fill and decap aside, against release 1.2's goal
+R12_CELL_GOAL = 105000
+r12-cell-growth: r12-src
+	$(R12_MAKE) cell-growth CELL_GROWTH_MAX=$(R12_CELL_GOAL)
 
 # the routed database ahead of leakage recovery, which the frozen check compares with
-r12-recovery-start:
+r12-recovery-start: r12-src
 	$(R12_MAKE) recovery-start
 
 # hand-off views of release 1.2, built and checked by the copy's own rules into build/r12/flow/handoff
@@ -149,7 +151,7 @@ power-split:
 	  grep -h '^power' $(CHECK_DIR)/power_split/$$corner.log; \
 	done
 
-r12-power-split:
+r12-power-split: r12-src
 	$(R12_MAKE) power-split
 
 # layout picture of release 1.2's routed design, for the record
