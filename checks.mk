@@ -9,25 +9,26 @@ DOCS           = $(wildcard doc/*.rst runs/*.rst README.rst)
 # share, and builds release 1.2's layout; the frozen layouts of releases 1.0 and 1.1 are rebuilt and
 # signed off by make signoff.
 # The function checks and release 1.2's layout run side by side; the layout's steps run in order, since
-# they share one work folder.
+# they share one work folder, and each without parallel jobs, since the flow's own make rules are not
+# written for them.
 .PHONY: ci-function ci-layout
 ci: docs
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 
 ci-function:
-	$(MAKE) --no-print-directory function
-	$(MAKE) --no-print-directory eco-function
+	$(MAKE) --no-print-directory -j1 function
+	$(MAKE) --no-print-directory -j1 eco-function
 
 ci-layout:
-	$(MAKE) --no-print-directory r12-early
-	$(MAKE) --no-print-directory r12-check
-	$(MAKE) --no-print-directory check-bad
-	$(MAKE) --no-print-directory r12-flow-check
-	$(MAKE) --no-print-directory flow-check-bad
-	$(MAKE) --no-print-directory r12-equiv
-	$(MAKE) --no-print-directory handoff-check-bad
-	$(MAKE) --no-print-directory r12-pin-compare-bad
-	$(MAKE) --no-print-directory cell-growth-goal-bad
+	$(MAKE) --no-print-directory -j1 r12-early
+	$(MAKE) --no-print-directory -j1 r12-check
+	$(MAKE) --no-print-directory -j1 check-bad
+	$(MAKE) --no-print-directory -j1 r12-flow-check
+	$(MAKE) --no-print-directory -j1 flow-check-bad
+	$(MAKE) --no-print-directory -j1 r12-equiv
+	$(MAKE) --no-print-directory -j1 handoff-check-bad
+	$(MAKE) --no-print-directory -j1 r12-pin-compare-bad
+	$(MAKE) --no-print-directory -j1 cell-growth-goal-bad
 
 docs:
 	for file in $(DOCS); do python3 -m docutils --halt=warning $$file /dev/null || exit 1; done
@@ -198,6 +199,7 @@ $(RECOVERY_START): $(RESULTS_DIR)/6_1_fill.odb
 # release 1.2's LEF is compared with release 1.0's, which both runs have built by then.
 .PHONY: signoff-release
 signoff: gds $(RECOVERY_START)
+	$(MAKE) --no-print-directory -j1 eco r12-gds
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-release eco-signoff r12-signoff || status=1; \
 	$(MAKE) --no-print-directory r12-pin-compare || status=1; \
