@@ -54,7 +54,7 @@ export SETUP_SIZES_FIRST = 1
 # tree of 3,388 cells against 2,863 and read 122.36 mW against 121.97 at sign-off; it is left off
 export SPEND_SLACK = 0
 
-# clock tree: sinks per leaf cluster up to 24 (the tree builder's default fills clusters up to 64 but
-# its leaves drive 13 sinks at most places); on attempt 6's placement this built 2,605 clock buffers
-# against 2,859 (trial), and the clock is 36% of the cells' power at full load (release 1.1 power split)
-export CTS_ARGS = -sink_clustering_size 24
+# clock tree: leaf clusters of up to 24 sinks (attempt 8, run 45) built 2,609 clock cells against 2,863
+# and cut the cells' power at SS by 1.25 mW against release 1.1, but its sign-off run read setup +12.0 ps
+# and hold +11.7 ps against +18.6 and +14.3 ps on attempt 6 (run 43), under the 16 and 12 ps goals; the
+# tree builder's own clusters stay, and release 1.2's settings are attempt 6's
