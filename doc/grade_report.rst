@@ -154,3 +154,41 @@ transitions change as below; the outline, the grid and the derates do not.
 The new logic's own paths keep at least 66 ps of setup at SS and 14 ps of hold at FF. The setup margin
 of the block as a whole is smaller, on a start path whose cells the ECO did not change.
 
+Release 1.2
+===========
+
+Release 1.2, a new layout of release 1.1's function (runs/release_1_2.rst), is held to the same grade,
+derates and limits. It is not signed off (README): its figures come from the sign-off run and the
+project's scripts on run 45 (attempt 8), and from the slack runs of run 43 (attempt 6), whose settings
+release 1.2 keeps. Data transitions at SS reach 73.4 ps against 80 (run 45).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - setup at SS, func
+     - +3.4 ps
+     - +12.0 ps (run 45); +18.6 ps in run 43, whose settings release 1.2 keeps
+   * - hold at SS, TT, FF
+     - +26.1, +21.6, +12.2 ps
+     - +32.5, +23.7, +11.7 ps (run 45); +14.3 ps at FF in run 43
+   * - worst clock transition at SS (own check)
+     - 47.0 ps
+     - 49.8 ps, at an SRAM clock pin
+   * - clock-trunk wire on M5 to M7
+     - 98.82%
+     - 98.73%
+   * - idle power over full load, SS and typical
+     - 7.26%, 4.57%
+     - 6.72%, 4.14%
+   * - SLVT share of cells
+     - 1.05%
+     - 1.56%
+
+Release 1.2's hold is repaired at a 16 ps margin, and cells with setup slack to spare take slower
+flavours ahead of hold repair. Its clock transition at the SRAM clock pins comes within 0.2 ps of the
+50 ps limit at SS, with leaf clusters of up to 24 sinks.
+

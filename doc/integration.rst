@@ -219,3 +219,16 @@ connects either release alike. The view check of release 1.1 passed with a worst
 between the models and the block, as for release 1.0. The timing figures that change are those of
 the grade report's release 1.1 section.
 
+
+Release 1.2
+===========
+
+Release 1.2 is a new layout of release 1.1's function at the same outline, pins and supply straps.
+Every signal pin is placed at release 1.0's position, layer and size from a pin table taken from
+release 1.0's final DEF, so a parent places and connects it as release 1.0 or 1.1.
+``make r12-handoff`` builds its views into ``build/r12/flow/handoff/`` with the same names and
+content as release 1.0's, ``make r12-handoff-check`` holds them to the release 1.2 block, and
+``make r12-pin-compare`` compares its abstract LEF's pins (names, directions, uses, layers and
+shapes) and size with release 1.0's. Its timing differs as the grade report's release 1.2 section
+gives; the function, the registers and the interface are release 1.1's. Release 1.2 is not signed
+off (README), so release 1.1 stays the release to integrate.

@@ -35,3 +35,12 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,notes
 34,7f680be,gds,0.0071,0.000,0.0120,0,0,18200,117748,run 33's routed layout; hold recovery before leakage recovery moved 642 cells on FF hold paths under 14 ps to a slower flavour; flow FF hold 9.59 -> 11.96 ps (8.05 before either recovery); setup after recovery 10.01 ps as in run 33
 35,7f680be+,gds,0.0062,0.000,0.0111,0,0,18194,117520,run 34 with hold margin 8 (command line); 2430 hold buffers at the tree against 2532; hold recovery moved 655 cells; flow FF hold 11.06 ps; not taken: 228 fewer cells for 0.9 ps less hold
 36,5d42056,eco,0.0034,0.000,0.0122,0,0,18318,119103,release 1.1: functional ECO on run 34 (release 1.0) with COLD_LEVEL; 798 cells copied from the patched netlist and 402 removed, 518 taps and 469 repair cells; no start cell moved or resized; 3513 nets rerouted; router clean
+37,303ed3d+,gds,0.0130,0.000,0.0111,0,0,18004,115335,release 1.2 baseline: the release 1.1 function (patched copy) at release 1.0's settings; slack and hold from sign-off slack check (--only); 123.11 mW
+38,60d675f,gds,0.0172,0.000,0.0097,0,0,17841,112180,release 1.2 attempt 1: pins from release 1.0's table; synthesis at high effort; placement repair kept from overflow 0.2; second hold pass just under 0; recovery floor 14 ps; sign-off slack and power (--only) 122.39 mW
+39,8fba96e,gds,0.0123,0.000,0.0090,0,0,17742,110965,release 1.2 attempt 2: hold after global routing alone; density 0.75; slack and hold from the flow's final figures
+40,03e15e9+,gds,0.0172,0.000,0.0094,0,0,17605,109107,release 1.2 attempt 3: slower flavours ahead of hold repair on the global routes (config line committed in f41d7b2); sign-off slack and power (--only) 121.90 mW
+41,f41d7b2,cts,,,,,,,,release 1.2 attempt 4: no placement repair kept and SLVT inferred clock gates; stopped after the tree (resize 14159 buffers; tree setup repair 19096 buffers); both dropped
+42,f41d7b2+,gds,0.0159,0.000,0.0119,0,0,17611,109178,release 1.2 attempt 5: run 40 with a 13 ps hold margin (config uncommitted; committed with a 16 ps margin in 13c33ce); slack and hold from the flow's final figures
+43,13c33ce+,gds,0.0186,0.000,0.0143,0,0,17660,109792,release 1.2 attempt 6: 16 ps hold margin and sizes first in setup repair (run before the spend-slack line was added); sign-off slack and power (--only) 121.97 mW
+44,13c33ce,gds,0.0188,0.000,0.0139,0,0,17574,109359,release 1.2 attempt 7: setup slack spent on area and power; tree of 3388 cells; sign-off slack and power (--only) 122.36 mW; left off
+45,151b33c,gds,0.0120,0.000,0.0117,0,0,17680,110075,release 1.2 attempt 8: leaf clusters of up to 24 sinks; whole sign-off run SIGNOFF FAIL on goals (setup 11.97 ps, hold 11.71 ps, area, power 121.62 mW), 29 checks passed; own scripts, hand-off views and DRC seeds 1-4 passed; dropped, settings back to run 43's (5432a38)

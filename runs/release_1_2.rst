@@ -1,0 +1,417 @@
+Release 1.2
+===========
+
+Release 1.2 is a full layout of the release 1.1 function: the frozen RTL with eco/rtl.patch, and the
+model and bench with eco/bench.patch, as the ECO of release 1.1 builds them. It keeps release 1.0's
+outline, pins, constraints and specification targets and aims to remove at their causes the cells that
+layout adds. ``make r12-gds`` makes the patched copy in build/r12/src (as ``make eco`` makes its own)
+and builds it into build/r12/flow with release 1.2's flow settings (flow/release_1_2/config.mk) and
+hooks; ``make gds`` and ``make eco`` still build releases 1.0 and 1.1. signoff/limestone_rip_1_2.toml
+signs it off against the same locked limits, with goals on cell area, power, setup and hold. The SRAMs
+have a typical view only, so every slack, power and drop figure that touches them is an estimate.
+
+Runs 37 to 45 in ``runs.csv`` are this record's. Each ran the whole flow from synthesis to the
+merged GDS at 8 threads in a work folder of its own (build/r12/NAME, ``make r12-gds R12_WORK=...``).
+
+What is held
+------------
+
+* Function: rtl/, tb/, model/lr_model.sv and the two patches are locked; release 1.2 reads them through
+  the patched copy and changes none of them.
+* Outline: die 292.842 x 195.210 um and core 2.160 um in, from release 1.0's flow settings, which
+  release 1.2's settings include. The floorplan check (``make r12-check``) holds the die, core,
+  keep-outs, pin sides, macro orientation, chains and layers as for release 1.0, and reports the
+  utilization beside the RTL-freeze figure instead of holding it to the 62 +- 2% band.
+* Pins: flow/pin_table.py writes every signal pin of release 1.0's final DEF (242 pins: name,
+  direction, layer, centre and size) into flow/release_1_2/pins_1_0.tcl (``make pin-table``, the
+  table is committed as the script's output). Release 1.2 places them all with ``place_pin`` right
+  after the placement without pins and ahead of the scan stitch and the timing-driven placement
+  (flow/release_1_2/place_skip_io.tcl); a port missing from the table, a row that names no port or a
+  direction that differs stops the flow. The pin placer then finds no pin to place. On release 1.0's
+  database each pin landed on its DEF shape.
+* Releases 1.0 and 1.1: the scripts that they share with release 1.2 gained options that only release
+  1.2 sets (HOLD_SECOND_PASS_MARGIN, HOLD_REPAIR_AFTER_CTS, SETUP_REPAIR_ARGS, SETUP_SIZES_FIRST,
+  FLAVOUR_BEFORE_HOLD, LEAKAGE_RECOVERY_FLOOR and _TARGET, the synthesis effort and clock gate), and
+  leakage recovery's swaps moved into procedures (flow/recovery_procs.tcl) with the same order and
+  messages. After these changes ``make gds`` rebuilt release 1.0 from synthesis with the same
+  synthesized netlist, final DEF and final netlist as before, byte for byte, and ``make eco`` found
+  every input of the ECO unchanged and rebuilt nothing.
+
+Diagnosis
+---------
+
+Run 37 is the plain layout of the release 1.1 function at release 1.0's settings (the patched copy
+built by release 1.0's rules), the baseline that every gain is measured against. ``make cell-growth``
+classes the cells that layout adds, and ``make r12-diagnosis`` (flow/release_1_2/added_cells.tcl,
+hold_cells.tcl and diagnose.py) tells what each added cell buys on the routed layout: the worst setup
+slack at SS through its output, its loads, whether it is an inverter that drives one inverter alone,
+and for each end that hold cells pad, the hold cells on the way, their delay, the end's hold slack at
+FF and the clock arrivals of its launch and capture registers.
+
+.. list-table:: Run 37, added cells by what they buy (worst setup slack through the cell at SS, ps)
+   :header-rows: 1
+   :widths: 28 10 10 10 8 8 8 9 9
+
+   * - Class
+     - Cells
+     - Inverter pairs
+     - Sole load of its driver
+     - < 16
+     - 16-50
+     - 50-100
+     - 100-200
+     - >= 200
+   * - buffers and inverters of timing-driven placement
+     - 26,139
+     - 6,794
+     - 12,086
+     - 1,259
+     - 4,112
+     - 2,665
+     - 4,627
+     - 11,795
+   * - buffers and inverters of setup repair
+     - 9,480
+     - 3,443
+     - 6,214
+     - 298
+     - 1,051
+     - 673
+     - 1,125
+     - 6,161
+   * - logic rebuilt by setup repair
+     - 3,604
+     - 11
+     - 1,090
+     - 543
+     - 1,258
+     - 325
+     - 395
+     - 1,083
+   * - hold cells
+     - 2,993
+     -
+     - 1,920
+     - 95
+     - 528
+     - 222
+     - 236
+     - 1,909
+   * - slew, load and fanout repair
+     - 819
+     -
+     - 386
+     - 35
+     - 138
+     - 77
+     - 163
+     - 346
+
+What the reports show, and what was read:
+
+* Buffers of the timing-driven placement. The placement's repair added 15 to 16% of the cell area in
+  every run (GPL-0107), whether kept from overflow 0.3 or only from 0.2. 16,400 of its 26,139 cells end
+  on paths with 100 ps of setup or more, but they are not spare: taking out the 8,635 plain buffers
+  of run 37's placed design left 4,210 slew violations, and repair put 7,253 buffers back
+  (trial on the placed database). The one widest net is ``scan_en`` (1,913 cells to 26,949 enables at
+  an 80 ps edge); otherwise 15,988 nets carry 2 to 30 repeaters each. Most are repeaters that hold
+  the 80 ps data transition at SS over the wires of a placement that spreads the cells evenly over
+  the whole core (layout picture, density map).
+* Buffers of setup repair. After the tree, setup fell from +37 to +40 ps (ideal clocks) to -86 to
+  -183 ps on 243 to 277 ends, the worst being the enables of inferred clock gates and SRAM addresses,
+  and the repair put in 6,378 to 7,514 buffers in one pass (RSZ-9969: all cells are sized together
+  for the failing ends, most on paths that met). On an inferred gate the enable is timed against the
+  gate's own clock, which the tree brings about 55 ps ahead of its registers (the gate and its
+  buffer, with the tree balanced to the registers), and the gate's setup at SS is 45 to 60 ps.
+* Hold cells. They pad SRAM write-data and address pins (the macros' 50 ps hold), data ends such as
+  the cold collector's held records from the banks' cold records, and scan hops. The launch and
+  capture clocks of these ends are within 10 ps in most cases (skew is not the cause). The ends'
+  hold slack at the end of the flow exceeded what the hold cells added by 15 to 26 ps in the median
+  (run 37: scan, SRAM and data ends), because leakage recovery slows 95,000 cells after routing, long after hold was repaired on fast
+  flavours. And at a margin of 0 the second hold pass still padded 785 to 865 ends that met hold
+  (RSZ-9495: 1,093 to 1,502 cells after global routing).
+* Leakage recovery still earns its place: with the idle ratio read over the right window (7.05 to
+  7.26% at SS against 15%), the recovery's setup cost is the floor that it keeps, and it is release
+  1.2's largest lever on leakage. Its floor rose from 10 to 14 ps for the 16 ps setup goal.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 43 50
+
+   * - Run
+     - Change, and the report line that justified it
+     - Result
+   * - 37
+     - baseline: release 1.0's settings on the release 1.1 function
+     - 115,335 placed cells; sign-off setup +13.0 ps, hold +11.05 ps, 123.11 mW
+   * - 38
+     - attempt 1: pins from release 1.0's table; synthesis at high effort (the netlist missed the
+       clock by 42.5 ps by the synthesis estimate); the placement's repair kept only from overflow
+       0.2 (GPL-0107); the second hold pass just under a 0 margin (RSZ-9495); leakage recovery's floor
+       14 ps and start 16 ps
+     - 112,180 cells; 1,444 to 498 hold cells after global routing; the placement's repair came at
+       0.2 with the same area; sign-off setup +17.2 ps, hold +9.67 ps, 122.39 mW
+   * - 39
+     - attempt 2: hold repaired after global routing alone (hold cells after the tree added 16 ps in
+       the median to data ends with 38 ps of slack at the end); placement density 0.75 (placed wire
+       -8.5% in a trial)
+     - 110,965 cells; hold cells after global routing 3,344, as many as before; density gave 1,000
+       fewer tree-repair buffers
+   * - 40
+     - attempt 3: slower flavours ahead of hold repair on the global routes (FLAVOUR_BEFORE_HOLD:
+       the same swaps as leakage recovery, from 200 down to 70 ps of setup slack, floor 30 ps)
+     - 86,367 cells slower before hold repair, 1,770 hold cells after global routing (3,344 in run
+       39); 109,107 cells; sign-off setup +17.15 ps, hold +9.45 ps, 121.90 mW
+   * - 41
+     - attempt 4: none of the placement's repair kept; inferred clock gates as the SLVT x2 gate
+       (about 10 ps less enable setup)
+     - stopped after the tree: the resize put in 14,159 buffers for 8,980 slew violations and the
+       tree's setup repair 19,096 (6,494 in run 39); the worst gate enable after the tree 177 ps
+       short against 183 ps; both changes dropped
+   * - 42
+     - attempt 5: run 40 with a 13 ps hold margin (fast-corner hold ended at 9.7 to 9.9 ps at a 10 ps
+       margin, a scan hop from QN to SI)
+     - 109,178 cells, 71 more hold cells than run 40; fast-corner hold 11.89 ps in the flow
+   * - 43
+     - attempt 6: 16 ps hold margin; setup repair by sizes, pin swaps and flavours ahead of buffers
+       (SETUP_SIZES_FIRST; 1% SLVT against its 25% cap)
+     - 109,792 cells; sizes first resized 10,244 cells and left the tree's buffers at 6,538; sign-off
+       setup +18.6 ps, hold +14.3 ps, 121.97 mW
+   * - 44
+     - attempt 7: setup slack beyond the target given to area and power (set_opt_config
+       -spend_slack; 70,000 cells had over 200 ps)
+     - 109,359 cells, 86 um2 less than run 43, but a tree of 3,388 cells against 2,863; sign-off
+       setup +18.8 ps, hold +13.9 ps, 122.36 mW; left off
+   * - 45
+     - attempt 8: leaf clusters of up to 24 sinks (a trial on run 43's placement built 2,605 clock
+       buffers against 2,859; the clock is 36% of the cells' power)
+     - 110,075 cells; 2,609 clock cells against 2,863 in run 43; cells' power at SS and full load 21.29
+       mW against 22.54 in release 1.1 (``make r12-power-split``); whole sign-off run: setup +11.97
+       ps and hold +11.71 ps, under their goals, 121.62 mW; dropped, and release 1.2 keeps run 43's
+       settings
+
+Tried beside the runs and not taken: ``repair_timing -few_cells`` after the tree (no change at a
+183 ps miss), skew on purpose in the tree (``-useful_skew 40``: CTS-0911, nothing to gain), the
+tree balanced without the gates' insertion delay (skew 495 ps), a 46 ps clock transition aim
+(2,978 clock buffers, worse setup after the tree) and ``repair_timing -recover_power`` on the placed
+design (no change).
+
+Run 45 is built from commit 151b33c by ``make r12-gds``; a rebuild from that commit (with the config
+file's comment as committed) gave the same final DEF and netlist as the run, byte for byte. It is the
+layout that had the whole sign-off run, the project's scripts, the hand-off views and the DRC seeds
+below. Its clusters cost setup and hold, so commit 5432a38 returns the settings to run 43's, whose
+slack, transition and power runs are the only sign-off runs on them.
+
+Added cells, before and after
+-----------------------------
+
+.. list-table:: Cells that layout adds, by class (``make cell-growth``)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Class
+     - Release 1.0 (run 33)
+     - Baseline (run 37)
+     - Release 1.2 (run 45)
+     - Added at (run 45)
+   * - netlist cells
+     - 68,416
+     - 68,788
+     - 69,201
+     - synthesis
+   * - buffers and inverters of timing-driven placement
+     - 25,944
+     - 26,139
+     - 21,987
+     - global placement
+   * - buffers and inverters of setup repair
+     - 9,606
+     - 9,480
+     - 8,900
+     - 2,353 after placement, 6,248 after the tree, 299 on global routes
+   * - logic rebuilt by setup repair
+     - 4,046
+     - 3,604
+     - 2,931
+     - after placement and after the tree
+   * - hold cells
+     - 5,465
+     - 2,993
+     - 3,148
+     - 2,951 on global routes, at a 16 ps margin
+   * - clock tree and SRAM clock buffers
+     - 3,295
+     - 3,343
+     - 2,637
+     - clock tree
+   * - slew, load and fanout repair
+     - 851
+     - 819
+     - 1,064
+     - resize after placement
+   * - port buffers
+     - 153
+     - 169
+     - 207
+     - placement
+   * - placed standard cells, taps, fill and decap aside
+     - 117,748
+     - 115,335
+     - 110,075
+     -
+
+Release 1.1 adds 1,757 and removes 402 cells on release 1.0's layout (119,103). Against it, release
+1.2 places 9,028 fewer cells (7.6%) and 5% less cell area. The netlist itself is 413 cells larger
+than the baseline's, since synthesis at high effort trades cells for speed. On run 45's routed layout
+13,847 of the placement's 21,987 buffers and inverters still end on paths with 100 ps of setup or
+more, 10,345 drive one load and 4,590 are inverter pairs; of the hold cells, 1,140 pad SRAM pins,
+1,415 data ends and 717 scan hops (410 of them between flops on one clock net, padded to the 16 ps
+margin).
+
+Power split
+-----------
+
+``make r12-power-split`` (flow/release_1_2/power_split.tcl) reads the parasitics and the full-load
+and idle activity of ``make idle-power`` on each layout, at SS and typical. The SRAMs' power is their
+Liberty's, at the typical view, an estimate. Figures in mW; release 1.1 is its ECO layout (run 36),
+release 1.2 is run 45.
+
+.. list-table:: Full load (workload window) and idle, SS
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Group
+     - Release 1.1 full
+     - Release 1.2 full
+     - Release 1.1 idle
+     - Release 1.2 idle
+   * - standard cells, all
+     - 22.54
+     - 21.29
+     - 1.64
+     - 1.43
+   * - clock network (internal, switching, leakage)
+     - 8.14 (3.52, 4.48, 0.14)
+     - 7.25 (3.00, 4.13, 0.13)
+     - 0.48
+     - 0.43
+   * - registers
+     - 8.21 (7.74, 0.35, 0.12)
+     - 8.20 (7.74, 0.35, 0.12)
+     - 0.31
+     - 0.31
+   * - combinational
+     - 6.19 (2.07, 3.78, 0.35)
+     - 5.83 (1.91, 3.60, 0.32)
+     - 0.85
+     - 0.69
+   * - SRAMs (estimate)
+     - 67.03
+     - 67.02
+     - 3.61
+     - 3.61
+   * - RVT cells: count, dynamic, leakage
+     - 100,348; 12.14; 0.21
+     - 94,815; 11.94; 0.21
+     - 0.62; 0.23
+     - 0.47; 0.22
+   * - LVT cells: count, dynamic, leakage
+     - 17,510; 9.68; 0.30
+     - 13,518; 8.60; 0.26
+     - 0.34; 0.35
+     - 0.34; 0.29
+   * - SLVT cells: count, dynamic, leakage
+     - 1,245; 0.11; 0.09
+     - 1,714; 0.17; 0.10
+     - 0.00; 0.11
+     - 0.00; 0.11
+
+At typical the standard cells take 27.63 mW at full load in release 1.1 and 26.09 mW in release
+1.2. The cells' full-load power fell by 1.25 mW at SS (5.5%), two thirds of it in the clock network,
+whose tree has 254 fewer buffers, and the rest in fewer repeaters. The idle ratios are 6.72% at SS
+and 4.14% at typical (``make idle-power``), against 7.26% and 4.57% in release 1.1.
+
+Misses and their causes
+-----------------------
+
+Eight attempts changed what causes the added cells, each with the report line behind it, and judged
+each at placement, after the tree or at the end of the flow. Three targets stay missed:
+
+* Placed standard cells: 110,075 against at most 105,000 (best: 109,107 in run 40, whose hold missed
+  its goal). The repeaters that hold the 80 ps data transition at SS over this floorplan's wires make
+  up 22,000 cells, and taking them out brings back as many through the resize or the tree's repair
+  (runs 37 and 41); after the tree the enables of the inferred clock gates, timed against a gate clock
+  that the tree brings about 55 ps ahead of its registers, and the SRAM addresses miss by up to 183
+  ps and take 6,200 to 7,500 buffers; and the SRAMs' 50 ps hold takes 1,100 hold cells. The causes
+  left are the macro arrangement, which sets the wires between lanes, banks and histogram banks, and
+  the clock-gating structure, and each is a change of the plan that this release did not make.
+* Cell area: best 17,604 um2 (run 40, whose hold missed), 17,660 um2 in run 43 and 17,680 um2 in
+  run 45, against at most 17,400 um2: the same cells as above; synthesis at high effort also made
+  the netlist 413 cells larger than the baseline's.
+* Power: best 121.62 mW (run 45, which missed setup and hold), 121.90 mW in run 40 and 121.97 mW in
+  run 43, against at most 121.5 mW (estimate): the clock network is a third of the cells' power, and
+  the rest goes to the same repeaters.
+
+signoff/pending lists the missed goals of release 1.2's sign-off run, each with its best figure and
+cause, and the README gives release 1.2 as not signed off.
+
+Sign-off
+--------
+
+The whole sign-off run on run 45 (``signoff run signoff/limestone_rip_1_2.toml -j 4 --record``, 116
+minutes beside other runs):
+
+.. code-block:: text
+
+   PASS  lock, design, bench (14), coverage, mutants, gatesim (20), size, equiv, rtl, structure,
+         crossings, frozen (6), placement, macros (15), grid, routing, power, ir, drc, lvs,
+         corners (11), parasitics, slack (36), clocks (16), electrical, sdc, constrained, exceptions,
+         faults (scan_order, trunk_off_layers)
+   N/A   antenna, rebuilt, levels, record (recording)
+   FAIL  goals: cell_area_um2 17680 (at most 17400), power_mw 121.62 (at most 121.5),
+         setup_slack_ns 0.01197 (at least 0.016), hold_slack_ns 0.011707 (at least 0.012)
+   figures: synth_cells=72995 die_area_um2=57166 cell_area_um2=17680 power_mw=121.62
+            setup_slack_ns=0.01197 hold_slack_ns=0.011707 wire_length_um=7.8917e+05
+   SIGNOFF FAIL limestone_rip_1_2 (not signed off): 29 passed; failed: goals
+
+Worst slacks of run 45: setup at SS +11.97 ps (u_timebase.rst_q to a bank's now register), at TT and
+FF +165.5 and +220.6 ps; hold +32.5, +23.7 and +11.7 ps at SS, TT and FF (FF: a scan hop into
+idle_threshold_copy[9]'s SI). Data transitions at SS 73.4 ps worst. The runs of run 43 with
+``--only slack,electrical,power``: setup +18.6 ps, hold +14.3 ps, 121.97 mW, electrical passed.
+
+The project's scripts on run 45 (``make r12-own-checks``): scan shift through all 16 chains with
+25,498 scan flops; clock transition 49.8 ps worst (SS, an SRAM clock pin; 0 of 33,754 pins over 50);
+trunk share 98.73% on M5 to M7; idle ratio 6.72% at SS and 4.14% at typical; SLVT share 1.56%; the
+clock-tree figures and the four-state reset check passed. ``make r12-handoff-check`` passed with a
+worst gap of 3.4 ps between the models and the block; ``make r12-pin-compare`` passed on 244 pins,
+and the abstract LEF is byte for byte release 1.0's. ``make r12-check`` (in CI) holds the die, core,
+keep-outs, pins, macros, chains and layers and reports 60.5% utilization. The equivalence proof of
+release 1.2's final netlist with the patched RTL passes in CI.
+
+The faults entries of release 1.2 that run only with ``--release`` (lost_forward and
+unsynchronized_request) were not run in this stop, so neither has been seen caught yet.
+
+DRC seeds
+---------
+
+Beside the plain draw of the sign-off run, four further seeds ran on run 45's layout (``signoff run
+signoff/limestone_rip_1_2.toml --only drc --seed N``, N = 1 to 4); all five passed with no violation.
+``make r12-drc-windows`` (eco/drc_windows.py) counts the windows that they read: 119, 70, 46, 30 and
+25 new ones, 290 of the die's 600 windows in all, and 310 never read, most of them over the SRAM
+columns; runs/release_1_2_drc_windows.txt lists them. Run 43's settings have had no DRC run.
+
+Not checked or left open
+------------------------
+
+* Release 1.2 is not signed off. The whole sign-off run of the committed settings (run 43's), its
+  ``--release`` run with the two release-only faults, and a clean-checkout ``make signoff`` of all
+  three releases have not been run.
+* The cell-area, power and placed-cell goals are missed after eight attempts (above, signoff/pending).
+* The DRC seeds, hand-off views and own scripts ran on run 45's layout, not on run 43's.
+* runs/signoff.csv holds run 45's figures for release 1.2; a sign-off run of the committed settings
+  should record again.
+* The diagnosis script's count of hold ends whose launch and capture share a clock net reads the
+  clock net at each register's clock pin, so it counts only registers under one leaf buffer.
