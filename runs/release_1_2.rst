@@ -391,6 +391,12 @@ and the abstract LEF is byte for byte release 1.0's. ``make r12-check`` (in CI) 
 keep-outs, pins, macros, chains and layers and reports 60.5% utilization. The equivalence proof of
 release 1.2's final netlist with the patched RTL passes in CI.
 
+A clean clone of commit 5432a38 ran ``.ci/run`` with an empty HOME and passed in 19 min 29 s (the
+function checks of both source sets side by side with release 1.2's layout); its layout is run 43's,
+cell for cell (the same flow figures), and its final database check read hold 7.3 ps at the fast
+corner where leakage recovery read 13.76 ps and run 43's slack run +14.3 ps; the cause of that gap
+was not looked into.
+
 The faults entries of release 1.2 that run only with ``--release`` (lost_forward and
 unsynchronized_request) were not run in this stop, so neither has been seen caught yet.
 
