@@ -195,13 +195,15 @@ recovery-start: $(RECOVERY_START)
 $(RECOVERY_START): $(RESULTS_DIR)/6_1_fill.odb
 	DESIGN_DEF=$@ DESIGN_ODB=$< $(OPENROAD_EXE) -exit flow/write_def.tcl > $(LOG_DIR)/6_1_fill_def.log
 
-# Releases 1.0, 1.1 (the ECO) and 1.2 are signed off two at a time, each run at four threads; then
-# release 1.2's LEF is compared with release 1.0's, which both runs have built by then.
+# Releases 1.0, 1.1 (the ECO) and 1.2 are signed off one after another, each run at four threads:
+# one whole sign-off run of a layout of this size takes most of the machine's 48 GiB, and a run that
+# shared the machine with others was once stopped for memory. Then release 1.2's LEF is compared
+# with release 1.0's, which both runs have built by then.
 .PHONY: signoff-release
 signoff: gds $(RECOVERY_START)
 	$(MAKE) --no-print-directory -j1 eco r12-gds
 	status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-release eco-signoff r12-signoff || status=1; \
+	$(MAKE) --no-print-directory -k -j 1 signoff-release eco-signoff r12-signoff || status=1; \
 	$(MAKE) --no-print-directory r12-pin-compare || status=1; \
 	exit $$status
 
