@@ -1,15 +1,8 @@
 # Every buffer, inverter and rebuilt gate that layout added, with what it buys at the slow corner on
 # the routed wires: name, master, worst setup slack through its output (ps), the loads of its output
 # net (get_property gives ps), the loads of its input net, and whether it is an inverter that drives one inverter alone.
-read_db $::env(DIAG_LAYOUT)
-foreach library $::env(DIAG_LIBS) {
-  read_liberty $library
-}
-read_spef $::env(DIAG_SPEF)
-set ::env(SIGNOFF_ROLE) slow
-set ::clock_tree_built 1
-read_sdc $::env(DIAG_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] session.tcl]
+open_layout added_cells $::env(DIAG_LAYOUT) $::env(DIAG_LIBS) $::env(DIAG_SDC) $::env(DIAG_SPEF) slow
 
 set block [ord::get_db_block]
 proc loads {net} {

@@ -2,15 +2,8 @@
 # that a chain of hold cells feeds (path objects give seconds, get_property ps): its kind (scan input, data input, SRAM pin, port), the hold cells on
 # the way to it and their delay, and its worst hold path at the fast corner without those cells' delay:
 # start, launch and capture clock arrivals (ps), and the clock nets that drive the two registers.
-read_db $::env(DIAG_LAYOUT)
-foreach library $::env(DIAG_LIBS) {
-  read_liberty $library
-}
-read_spef $::env(DIAG_SPEF)
-set ::env(SIGNOFF_ROLE) fast
-set ::clock_tree_built 1
-read_sdc $::env(DIAG_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] session.tcl]
+open_layout hold_cells $::env(DIAG_LAYOUT) $::env(DIAG_LIBS) $::env(DIAG_SDC) $::env(DIAG_SPEF) fast
 
 set block [ord::get_db_block]
 proc ps {value} { format %.2f [expr {$value * 1e12}] }

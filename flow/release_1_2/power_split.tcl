@@ -7,18 +7,8 @@ proc fail {message} {
   exit 1
 }
 
-read_db $::env(PS_LAYOUT)
-foreach library $::env(PS_LIBS) {
-  read_liberty $library
-}
-set ::env(SIGNOFF_MODE) func
-set ::env(SIGNOFF_CORNER) $::env(PS_CORNER)
-set ::env(SIGNOFF_ROLE) $::env(PS_CORNER)
-read_sdc $::env(PS_SDC)
-set_propagated_clock [all_clocks]
-if {[catch {read_spef $::env(PS_SPEF)} error]} {
-  fail "parasitics not read ($error)"
-}
+source [file join [file dirname [info script]] session.tcl]
+open_layout power_split $::env(PS_LAYOUT) $::env(PS_LIBS) $::env(PS_SDC) $::env(PS_SPEF) $::env(PS_CORNER)
 
 # standard cells by flavour
 set flavours {}
