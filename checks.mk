@@ -29,6 +29,7 @@ ci-layout:
 	$(MAKE) --no-print-directory -j1 handoff-check-bad
 	$(MAKE) --no-print-directory -j1 r12-pin-compare-bad
 	$(MAKE) --no-print-directory -j1 cell-growth-goal-bad
+	$(MAKE) --no-print-directory -j1 hold-compare-bad
 
 docs:
 	for file in $(DOCS); do python3 -m docutils --halt=warning $$file /dev/null || exit 1; done

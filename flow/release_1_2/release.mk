@@ -54,10 +54,32 @@ layout-diagnosis: cell-growth
 	  DIAG_LIBS="$$CHECK_LIBS_fast" DIAG_OUT=$(DIAG_DIR)/hold.txt \
 	  $(CHECK_ROUTER) flow/release_1_2/hold_cells.tcl > $(DIAG_DIR)/hold.log 2>&1 || { tail -5 $(DIAG_DIR)/hold.log; exit 1; }
 	python3 flow/release_1_2/diagnose.py --added $(DIAG_DIR)/added.txt --placed $(GROWTH_DIR)/placement.cells \
-	  --hold $(DIAG_DIR)/hold.txt | tee $(DIAG_DIR)/diagnosis.txt
+	  --hold $(DIAG_DIR)/hold.txt > $(DIAG_DIR)/diagnosis.txt 2>&1; status=$$?; cat $(DIAG_DIR)/diagnosis.txt; exit $$status
 
 r12-diagnosis: r12-src
 	$(R12_MAKE) layout-diagnosis
+
+# The hold-padded ends of the diagnosis timed again in OpenROAD's timer (which reads the layout as DEF)
+# and compared with the router's slack: where the two timers differ, hold repair pads against the
+# router's reading.
+.PHONY: layout-hold-timers r12-hold-timers hold-compare-bad
+layout-hold-timers: layout-diagnosis
+	FLOW_HOME=$(FLOW_HOME) HT_DEF=$(RESULTS_DIR)/6_final.def HT_SPEF=$(RESULTS_DIR)/6_final.spef HT_SDC=constraints/func.sdc \
+	  HT_LIBS="$$CHECK_LIBS_fast" HT_ENDS=$(DIAG_DIR)/hold.txt HT_OUT=$(DIAG_DIR)/hold_openroad.txt \
+	  openroad -threads $(THREADS) -exit flow/release_1_2/hold_timers.tcl > $(DIAG_DIR)/hold_openroad.log 2>&1 || \
+	  { tail -5 $(DIAG_DIR)/hold_openroad.log; exit 1; }
+	python3 flow/release_1_2/compare_hold.py $(DIAG_DIR)/hold.txt $(DIAG_DIR)/hold_openroad.txt \
+	  > $(DIAG_DIR)/hold_timers.txt 2>&1; status=$$?; cat $(DIAG_DIR)/hold_timers.txt; exit $$status
+
+r12-hold-timers: r12-src
+	$(R12_MAKE) layout-hold-timers
+
+# two lists that name different ends must fail the comparison
+hold-compare-bad:
+	mkdir -p $(CHECK_DIR)
+	! python3 flow/release_1_2/compare_hold.py tests/cases/hold_router.txt tests/cases/hold_openroad_bad.txt \
+	  > $(CHECK_DIR)/hold_compare_bad.log 2>&1
+	grep -q '^FAIL compare_hold: the lists differ in 2 ends' $(CHECK_DIR)/hold_compare_bad.log
 
 # the project's own sign-off scripts on release 1.2's layout, by the copy's own rules
 .PHONY: r12-own-checks r12-scan-shift r12-trunk-layers r12-check r12-recovery-start r12-cell-growth
