@@ -158,9 +158,10 @@ Release 1.2
 ===========
 
 Release 1.2, a new layout of release 1.1's function (runs/release_1_2.rst), is held to the same grade,
-derates and limits. It is not signed off (README): its figures come from the sign-off run and the
-project's scripts on run 45 (attempt 8), and from the slack runs of run 43 (attempt 6), whose settings
-release 1.2 keeps. Data transitions at SS reach 73.4 ps against 80 (run 45).
+derates and limits. It is not signed off (README): its whole sign-off run on run 46 (commit 71b5918,
+run 43's settings) ended in SIGNOFF OPEN, with every check passed but the cell-area and power goals,
+which stand open. Its figures below come from that run and from the project's scripts on the same
+layout. Data transitions at SS reach 70.8 ps against 80.
 
 .. list-table::
    :header-rows: 1
@@ -168,27 +169,27 @@ release 1.2 keeps. Data transitions at SS reach 73.4 ps against 80 (run 45).
 
    * - Figure
      - Release 1.1
-     - Release 1.2
+     - Release 1.2 (run 46)
    * - setup at SS, func
      - +3.4 ps
-     - +12.0 ps (run 45); +18.6 ps in run 43, whose settings release 1.2 keeps
+     - +18.6 ps
    * - hold at SS, TT, FF
      - +26.1, +21.6, +12.2 ps
-     - +32.5, +23.7, +11.7 ps (run 45); +14.3 ps at FF in run 43
+     - +23.4, +23.5, +14.3 ps
    * - worst clock transition at SS (own check)
      - 47.0 ps
-     - 49.8 ps, at an SRAM clock pin
+     - 46.1 ps, at an SRAM clock pin
    * - clock-trunk wire on M5 to M7
      - 98.82%
-     - 98.73%
+     - 98.59%
    * - idle power over full load, SS and typical
      - 7.26%, 4.57%
-     - 6.72%, 4.14%
+     - 6.77%, 4.09%
    * - SLVT share of cells
      - 1.05%
-     - 1.56%
+     - 2.06%
 
 Release 1.2's hold is repaired at a 16 ps margin, and cells with setup slack to spare take slower
-flavours ahead of hold repair. Its clock transition at the SRAM clock pins comes within 0.2 ps of the
-50 ps limit at SS, with leaf clusters of up to 24 sinks.
+flavours ahead of hold repair. Its setup and hold margins meet release 1.2's goals (at least +16 and
++12 ps), which hold the block to release 1.0's setup margin and release 1.1's hold margin.
 

@@ -230,5 +230,8 @@ release 1.0's final DEF, so a parent places and connects it as release 1.0 or 1.
 content as release 1.0's, ``make r12-handoff-check`` holds them to the release 1.2 block, and
 ``make r12-pin-compare`` compares its abstract LEF's pins (names, directions, uses, layers and
 shapes) and size with release 1.0's. Its timing differs as the grade report's release 1.2 section
-gives; the function, the registers and the interface are release 1.1's. Release 1.2 is not signed
-off (README), so release 1.1 stays the release to integrate.
+gives; the function, the registers and the interface are release 1.1's. Each timing model is
+written in a session of its own corner and mode, from an SDC without ``set_driving_cell``, and the
+view check held the five models within 3.6 ps of the block on run 46. Its clock latency at SS is
+363.5 ps by sign-off's figures. Release 1.2 is not signed off (README), so release 1.1 stays the
+release to integrate.

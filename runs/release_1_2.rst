@@ -10,8 +10,11 @@ hooks; ``make gds`` and ``make eco`` still build releases 1.0 and 1.1. signoff/l
 signs it off against the same locked limits, with goals on cell area, power, setup and hold. The SRAMs
 have a typical view only, so every slack, power and drop figure that touches them is an estimate.
 
-Runs 37 to 45 in ``runs.csv`` are this record's. Each ran the whole flow from synthesis to the
-merged GDS at 8 threads in a work folder of its own (build/r12/NAME, ``make r12-gds R12_WORK=...``).
+Runs 37 to 46 in ``runs.csv`` are this record's. Runs 37 to 45 each ran the whole flow from synthesis
+to the merged GDS at 8 threads in a work folder of its own (build/r12/NAME, ``make r12-gds
+R12_WORK=...``). Run 46 is ``make r12-gds`` of the committed settings (run 43's) at commit 71b5918,
+whose final DEF equals run 43's byte for byte; it is the layout that the whole sign-off run, the
+project's scripts, the hand-off views and the DRC seeds below were run on.
 
 What is held
 ------------
@@ -200,10 +203,11 @@ tree balanced without the gates' insertion delay (skew 495 ps), a 46 ps clock tr
 design (no change).
 
 Run 45 is built from commit 151b33c by ``make r12-gds``; a rebuild from that commit (with the config
-file's comment as committed) gave the same final DEF and netlist as the run, byte for byte. It is the
-layout that had the whole sign-off run, the project's scripts, the hand-off views and the DRC seeds
-below. Its clusters cost setup and hold, so commit 5432a38 returns the settings to run 43's, whose
-slack, transition and power runs are the only sign-off runs on them.
+file's comment as committed) gave the same final DEF and netlist as the run, byte for byte. It had a
+whole sign-off run, the project's scripts, the hand-off views and DRC seeds 1 to 4 (their figures
+stand in this record as committed at 6c45e0e). Its clusters cost setup and hold, so commit 5432a38 returns the settings to run
+43's. Run 46 rebuilt those settings at commit 71b5918 with the same final DEF as run 43, and a clean
+clone of that commit built release 1.2 with the same final DEF and netlist again.
 
 Added cells, before and after
 -----------------------------
@@ -215,43 +219,43 @@ Added cells, before and after
    * - Class
      - Release 1.0 (run 33)
      - Baseline (run 37)
-     - Release 1.2 (run 45)
-     - Added at (run 45)
+     - Release 1.2 (run 46)
+     - Added at (run 46)
    * - netlist cells
      - 68,416
      - 68,788
-     - 69,201
+     - 69,174
      - synthesis
    * - buffers and inverters of timing-driven placement
      - 25,944
      - 26,139
-     - 21,987
+     - 22,104
      - global placement
    * - buffers and inverters of setup repair
      - 9,606
      - 9,480
-     - 8,900
-     - 2,353 after placement, 6,248 after the tree, 299 on global routes
+     - 8,824
+     - 2,364 after placement, 6,460 after the tree
    * - logic rebuilt by setup repair
      - 4,046
      - 3,604
-     - 2,931
-     - after placement and after the tree
+     - 2,933
+     - 1,621 after placement, 1,143 after the tree, 169 on global routes
    * - hold cells
      - 5,465
      - 2,993
-     - 3,148
-     - 2,951 on global routes, at a 16 ps margin
+     - 2,585
+     - 41 after placement, 131 after the tree, 2,413 on global routes, at a 16 ps margin
    * - clock tree and SRAM clock buffers
      - 3,295
      - 3,343
-     - 2,637
+     - 2,891
      - clock tree
    * - slew, load and fanout repair
      - 851
      - 819
-     - 1,064
-     - resize after placement
+     - 1,074
+     - 1,070 in the resize after placement, 4 on global routes
    * - port buffers
      - 153
      - 169
@@ -260,16 +264,18 @@ Added cells, before and after
    * - placed standard cells, taps, fill and decap aside
      - 117,748
      - 115,335
-     - 110,075
+     - 109,792
      -
 
 Release 1.1 adds 1,757 and removes 402 cells on release 1.0's layout (119,103). Against it, release
-1.2 places 9,028 fewer cells (7.6%) and 5% less cell area. The netlist itself is 413 cells larger
-than the baseline's, since synthesis at high effort trades cells for speed. On run 45's routed layout
-13,847 of the placement's 21,987 buffers and inverters still end on paths with 100 ps of setup or
-more, 10,345 drive one load and 4,590 are inverter pairs; of the hold cells, 1,140 pad SRAM pins,
-1,415 data ends and 717 scan hops (410 of them between flops on one clock net, padded to the 16 ps
-margin).
+1.2 (run 46) places 9,311 fewer cells (7.8%) and 3.6% less cell area (17,661 against 18,318 um2 by
+sign-off's count; an earlier version of this record said 5% for run 45, whose figure was 3.5%). The
+netlist itself is 386 cells larger than the baseline's, since synthesis at high effort trades cells
+for speed. On run 46's routed layout (``make r12-diagnosis``) 13,822 of the placement's 22,104
+buffers and inverters still end on paths with 100 ps of setup or more, 10,405 drive one load and
+4,607 are inverter pairs. The hold cells pad 466 SRAM pins (827 cells), 561 data ends (1,039 cells)
+and 706 scan hops (796 cells; 462 of those hops are between flops on one clock net, padded to the
+16 ps margin); the ends' median hold slack at the end of the flow is 35.1, 44.6 and 30.7 ps.
 
 Power split
 -----------
@@ -277,7 +283,7 @@ Power split
 ``make r12-power-split`` (flow/release_1_2/power_split.tcl) reads the parasitics and the full-load
 and idle activity of ``make idle-power`` on each layout, at SS and typical. The SRAMs' power is their
 Liberty's, at the typical view, an estimate. Figures in mW; release 1.1 is its ECO layout (run 36),
-release 1.2 is run 45.
+release 1.2 is run 46 (run 45's figures stand in this record as committed at 6c45e0e).
 
 .. list-table:: Full load (workload window) and idle, SS
    :header-rows: 1
@@ -290,24 +296,24 @@ release 1.2 is run 45.
      - Release 1.2 idle
    * - standard cells, all
      - 22.54
-     - 21.29
+     - 21.59
      - 1.64
-     - 1.43
+     - 1.46
    * - clock network (internal, switching, leakage)
      - 8.14 (3.52, 4.48, 0.14)
-     - 7.25 (3.00, 4.13, 0.13)
+     - 7.54 (3.20, 4.21, 0.13)
      - 0.48
-     - 0.43
+     - 0.42
    * - registers
      - 8.21 (7.74, 0.35, 0.12)
-     - 8.20 (7.74, 0.35, 0.12)
+     - 8.21 (7.74, 0.35, 0.12)
      - 0.31
      - 0.31
    * - combinational
      - 6.19 (2.07, 3.78, 0.35)
-     - 5.83 (1.91, 3.60, 0.32)
+     - 5.85 (1.91, 3.59, 0.34)
      - 0.85
-     - 0.69
+     - 0.73
    * - SRAMs (estimate)
      - 67.03
      - 67.02
@@ -315,24 +321,25 @@ release 1.2 is run 45.
      - 3.61
    * - RVT cells: count, dynamic, leakage
      - 100,348; 12.14; 0.21
-     - 94,815; 11.94; 0.21
+     - 94,137; 11.91; 0.21
      - 0.62; 0.23
-     - 0.47; 0.22
+     - 0.49; 0.22
    * - LVT cells: count, dynamic, leakage
      - 17,510; 9.68; 0.30
-     - 13,518; 8.60; 0.26
+     - 13,371; 8.86; 0.26
      - 0.34; 0.35
-     - 0.34; 0.29
+     - 0.32; 0.29
    * - SLVT cells: count, dynamic, leakage
      - 1,245; 0.11; 0.09
-     - 1,714; 0.17; 0.10
+     - 2,256; 0.23; 0.13
      - 0.00; 0.11
-     - 0.00; 0.11
+     - 0.00; 0.14
 
-At typical the standard cells take 27.63 mW at full load in release 1.1 and 26.09 mW in release
-1.2. The cells' full-load power fell by 1.25 mW at SS (5.5%), two thirds of it in the clock network,
-whose tree has 254 fewer buffers, and the rest in fewer repeaters. The idle ratios are 6.72% at SS
-and 4.14% at typical (``make idle-power``), against 7.26% and 4.57% in release 1.1.
+At typical the standard cells take 27.63 mW at full load in release 1.1 and 26.44 mW in release
+1.2. The cells' full-load power fell by 0.95 mW at SS (4.2%): 0.60 mW in the clock network, whose
+tree and SRAM clock buffers number 2,891 against 3,295, and 0.34 mW in the combinational cells, with
+fewer repeaters; the registers' power is unchanged. The idle ratios are 6.77% at SS and 4.09% at
+typical (``make idle-power`` in ``make r12-own-checks``), against 7.26% and 4.57% in release 1.1.
 
 Misses and their causes
 -----------------------
@@ -340,20 +347,20 @@ Misses and their causes
 Eight attempts changed what causes the added cells, each with the report line behind it, and judged
 each at placement, after the tree or at the end of the flow. Three targets stay missed:
 
-* Placed standard cells: 110,075 against at most 105,000 (best: 109,107 in run 40, whose hold missed
-  its goal). The repeaters that hold the 80 ps data transition at SS over this floorplan's wires make
+* Placed standard cells: 109,792 in run 46 (run 43's settings) against at most 105,000 (best:
+  109,107 in run 40, whose hold missed its goal). The repeaters that hold the 80 ps data transition at SS over this floorplan's wires make
   up 22,000 cells, and taking them out brings back as many through the resize or the tree's repair
   (runs 37 and 41); after the tree the enables of the inferred clock gates, timed against a gate clock
   that the tree brings about 55 ps ahead of its registers, and the SRAM addresses miss by up to 183
   ps and take 6,200 to 7,500 buffers; and the SRAMs' 50 ps hold takes 1,100 hold cells. The causes
   left are the macro arrangement, which sets the wires between lanes, banks and histogram banks, and
   the clock-gating structure, and each is a change of the plan that this release did not make.
-* Cell area: best 17,604 um2 (run 40, whose hold missed), 17,660 um2 in run 43 and 17,680 um2 in
-  run 45, against at most 17,400 um2: the same cells as above; synthesis at high effort also made
-  the netlist 413 cells larger than the baseline's.
-* Power: best 121.62 mW (run 45, which missed setup and hold), 121.90 mW in run 40 and 121.97 mW in
-  run 43, against at most 121.5 mW (estimate): the clock network is a third of the cells' power, and
-  the rest goes to the same repeaters.
+* Cell area: 17,661 um2 in run 46's whole sign-off run against at most 17,400 um2 (best 17,604 um2
+  in run 40, whose hold missed): the same cells as above; synthesis at high effort also made the
+  netlist 386 cells larger than the baseline's.
+* Power: 121.97 mW in run 46's whole sign-off run against at most 121.5 mW (estimate; best 121.62
+  mW in run 45, which missed setup and hold): the clock network is over a third of the cells'
+  power, and the rest goes to the same repeaters.
 
 signoff/pending lists the missed goals of release 1.2's sign-off run, each with its best figure and
 cause, and the README gives release 1.2 as not signed off.
@@ -361,8 +368,8 @@ cause, and the README gives release 1.2 as not signed off.
 Sign-off
 --------
 
-The whole sign-off run on run 45 (``signoff run signoff/limestone_rip_1_2.toml -j 4 --record``, 116
-minutes beside other runs):
+The whole sign-off run on run 46 (``signoff run signoff/limestone_rip_1_2.toml -j 4 --record`` at
+commit 71b5918, 13:06 to 14:55 beside DRC seeds and the project's scripts):
 
 .. code-block:: text
 
@@ -371,53 +378,79 @@ minutes beside other runs):
          corners (11), parasitics, slack (36), clocks (16), electrical, sdc, constrained, exceptions,
          faults (scan_order, trunk_off_layers)
    N/A   antenna, rebuilt, levels, record (recording)
-   FAIL  goals: cell_area_um2 17680 (at most 17400), power_mw 121.62 (at most 121.5),
-         setup_slack_ns 0.01197 (at least 0.016), hold_slack_ns 0.011707 (at least 0.012)
-   figures: synth_cells=72995 die_area_um2=57166 cell_area_um2=17680 power_mw=121.62
-            setup_slack_ns=0.01197 hold_slack_ns=0.011707 wire_length_um=7.8917e+05
-   SIGNOFF FAIL limestone_rip_1_2 (not signed off): 29 passed; failed: goals
+   OPEN  goals        5 of 7 items passed
+         fail cell_area_um2: 17661 (at most 17400) [open: ...]
+         fail power_mw: 121.97 (at most 121.5) [open: ...]
+   figures: synth_cells=72995 die_area_um2=57166 core_area_um2=55076 cell_area_um2=17661
+            wire_length_um=7.9028e+05 power_mw=121.97 period_ns=0.869 setup_slack_ns=0.018555
+            hold_slack_ns=0.014263 timed_endpoints=1.0858e+05
+   SIGNOFF OPEN limestone_rip_1_2 (not signed off): 29 passed; open: goals; not applicable:
+         antenna, rebuilt, levels, record
 
-Worst slacks of run 45: setup at SS +11.97 ps (u_timebase.rst_q to a bank's now register), at TT and
-FF +165.5 and +220.6 ps; hold +32.5, +23.7 and +11.7 ps at SS, TT and FF (FF: a scan hop into
-idle_threshold_copy[9]'s SI). Data transitions at SS 73.4 ps worst. The runs of run 43 with
-``--only slack,electrical,power``: setup +18.6 ps, hold +14.3 ps, 121.97 mW, electrical passed.
+SIGNOFF OPEN means that all that failed is on the pending list: the cell-area and power goals. The
+setup and hold goals pass. Worst slacks of run 46: setup at SS +18.56 ps (u_cold_queue.write_pointer[0]
+to u_cold_collect.held_valid[13]), at TT and FF +164.9 and +218.7 ps; hold +23.4, +23.5 and +14.3 ps
+at SS, TT and FF (FF: g_bank[10].u_bank.stage5_limit[2] to stage5_limit[6], and a bank's queue record
+to the next record at the same slack). Data transitions at SS 70.8 ps worst against 80; IR drop
+0.88% (estimate); clock latency 363.5 ps and skew 40 ps at SS by sign-off's figures; no DRC
+violation on the plain draw's windows. runs/signoff.csv holds these figures. The whole run on
+run 45 (commit 151b33c) had ended in SIGNOFF FAIL on goals, with setup +11.97 ps and hold +11.71 ps
+under theirs as well.
 
-The project's scripts on run 45 (``make r12-own-checks``): scan shift through all 16 chains with
-25,498 scan flops; clock transition 49.8 ps worst (SS, an SRAM clock pin; 0 of 33,754 pins over 50);
-trunk share 98.73% on M5 to M7; idle ratio 6.72% at SS and 4.14% at typical; SLVT share 1.56%; the
-clock-tree figures and the four-state reset check passed. ``make r12-handoff-check`` passed with a
-worst gap of 3.4 ps between the models and the block; ``make r12-pin-compare`` passed on 244 pins,
-and the abstract LEF is byte for byte release 1.0's. ``make r12-check`` (in CI) holds the die, core,
-keep-outs, pins, macros, chains and layers and reports 60.5% utilization. The equivalence proof of
+The project's scripts on run 46 (``make r12-own-checks``, 19 lines, all PASS): scan shift through all
+16 chains with 25,498 scan flops; clock transition 46.1 ps worst at SS (an SRAM clock pin; 0 of
+34,262 pins over 50 ps; 36.3 ps at FF, 39.5 ps at typical); trunk share 98.59% on M5 to M7; idle
+ratio 6.77% at SS and 4.09% at typical; SLVT share 2.06% (2,256 cells); the clock-tree figures (for
+core_clk at SS: register skew 46.9 ps, with the SRAMs 133.8 ps) and the four-state reset check
+passed. ``make r12-handoff-check`` passed with a worst gap of 3.6 ps between the models and the block
+(func and shift at SS, ``sample0_ready``), each view written in a session of its own corner and mode
+from an SDC without ``set_driving_cell``; ``make r12-pin-compare`` passed on 244 pins, and the
+abstract LEF is byte for byte release 1.0's. ``make r12-check`` (in CI) holds the die, core,
+keep-outs, pins, macros, chains and layers and reports the utilization. The equivalence proof of
 release 1.2's final netlist with the patched RTL passes in CI.
 
-A clean clone of commit 5432a38 ran ``.ci/run`` with an empty HOME and passed in 19 min 29 s (the
-function checks of both source sets side by side with release 1.2's layout); its layout is run 43's,
-cell for cell (the same flow figures), and its final database check read hold 7.3 ps at the fast
-corner where leakage recovery read 13.76 ps and run 43's slack run +14.3 ps; the cause of that gap
-was not looked into.
+The final database check (``make r12-flow-check``) read setup 13.9 ps and fast-corner hold 7.3 ps
+on run 46, where sign-off read +18.56 and +14.3 ps. The hold gap is one path, add_join[4] of
+histogram bank 4 to its SRAM's write-data pin, through a full adder whose CI-to-SN arc the router's
+timer reads at -8.4 ps and OpenROAD's timer at +12.6 ps on the same parasitics and constraints (the
+fast library's table has no entry under 11.5 ps): OpenROAD reads that path at +28.1 ps
+(tools/log_excerpts.rst). ``make r12-hold-timers`` (flow/release_1_2/hold_timers.tcl and
+compare_hold.py) times the ends that hold cells pad again in OpenROAD's timer, on the flow's own
+parasitics: of run 46's 1,733 padded ends, 1,554 have a hold path in both timers, and OpenROAD read
+their fast-corner slack within 1 ps of the router's at 1,506 and 5 to 7.7 ps higher at 25 (21 SRAM
+pins and 4 data ends; median difference 0.0 ps). So the arc leaves the router's hold repair close to
+sign-off's timer on the padded ends and costs at most the padding of those 25. The setup gap of the
+check (13.9 against 18.56 ps) was not looked into.
 
 The faults entries of release 1.2 that run only with ``--release`` (lost_forward and
-unsynchronized_request) were not run in this stop, so neither has been seen caught yet.
+unsynchronized_request) were not run: ``--release`` fails on any open item, so its run of release
+1.2 can't pass while the two goals stay open, and this stop gave the machine's one whole run at a
+time to release 1.0's and 1.1's sign-off from a clean clone instead. Neither fault has been seen
+caught yet.
 
 DRC seeds
 ---------
 
-Beside the plain draw of the sign-off run, four further seeds ran on run 45's layout (``signoff run
-signoff/limestone_rip_1_2.toml --only drc --seed N``, N = 1 to 4); all five passed with no violation.
-``make r12-drc-windows`` (eco/drc_windows.py) counts the windows that they read: 119, 70, 46, 30 and
-25 new ones, 290 of the die's 600 windows in all, and 310 never read, most of them over the SRAM
-columns; runs/release_1_2_drc_windows.txt lists them. Run 43's settings have had no DRC run.
+Beside the plain draw of the whole sign-off run, eight further seeds ran on run 46's layout
+(``signoff run signoff/limestone_rip_1_2.toml --only drc --seed N -j 3``, N = 1 to 8, each in a
+folder of its own); all nine runs passed with no violation. ``make r12-drc-windows``
+(eco/drc_windows.py) counts the windows that they read: 119 in the plain draw, then 70, 46, 30, 24,
+15, 11, 10 and 6 new ones, 331 of the die's 600 windows in all, and 269 never read, most of them over
+the SRAM columns; runs/release_1_2_drc_windows.txt lists them. The draws of seeds 1 to 4 on run 45's
+layout had been clean too.
 
 Not checked or left open
 ------------------------
 
-* Release 1.2 is not signed off. The whole sign-off run of the committed settings (run 43's), its
-  ``--release`` run with the two release-only faults, and a clean-checkout ``make signoff`` of all
-  three releases have not been run.
-* The cell-area, power and placed-cell goals are missed after eight attempts (above, signoff/pending).
-* The DRC seeds, hand-off views and own scripts ran on run 45's layout, not on run 43's.
-* runs/signoff.csv holds run 45's figures for release 1.2; a sign-off run of the committed settings
-  should record again.
+* Release 1.2 is not signed off: its whole sign-off run ended in SIGNOFF OPEN on the cell-area and
+  power goals, and the placed-cell goal is missed too, after eight attempts (above, signoff/pending).
+* Its ``--release`` run, and with it the two release-only faults (lost_forward and
+  unsynchronized_request), has not been run.
+* A clean-checkout ``make signoff`` of all three releases has not been run as one command. A clean
+  clone of commit 71b5918 built all three layouts with the same final DEFs and netlists as the
+  local builds that were signed off (release 1.0 and 1.1) or had the whole run (release 1.2, run
+  46).
+* The router's timer reads a full adder's CI-to-SN arc 21 ps faster at FF than OpenROAD's (above);
+  the two timers were compared on the hold-padded ends only, not on setup.
 * The diagnosis script's count of hold ends whose launch and capture share a clock net reads the
   clock net at each register's clock pin, so it counts only registers under one leaf buffer.

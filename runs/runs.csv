@@ -44,3 +44,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,notes
 43,13c33ce+,gds,0.0186,0.000,0.0143,0,0,17660,109792,release 1.2 attempt 6: 16 ps hold margin and sizes first in setup repair (run before the spend-slack line was added); sign-off slack and power (--only) 121.97 mW
 44,13c33ce,gds,0.0188,0.000,0.0139,0,0,17574,109359,release 1.2 attempt 7: setup slack spent on area and power; tree of 3388 cells; sign-off slack and power (--only) 122.36 mW; left off
 45,151b33c,gds,0.0120,0.000,0.0117,0,0,17680,110075,release 1.2 attempt 8: leaf clusters of up to 24 sinks; whole sign-off run SIGNOFF FAIL on goals (setup 11.97 ps, hold 11.71 ps, area, power 121.62 mW), 29 checks passed; own scripts, hand-off views and DRC seeds 1-4 passed; dropped, settings back to run 43's (5432a38)
+46,71b5918,gds,0.0186,0.000,0.0143,0,0,17661,109792,release 1.2 committed settings (run 43's) rebuilt by make r12-gds: final DEF equal to run 43's byte for byte and to a clean clone's build; whole sign-off SIGNOFF OPEN (29 passed; open: goals cell_area_um2 17661 and power_mw 121.97); setup and hold from that run; own scripts and hand-off views passed

@@ -40,16 +40,16 @@ limestone_rip_1_2,bench_idle_start_ns,9011
 limestone_rip_1_2,bench_samples_per_cycle,2
 limestone_rip_1_2,bench_workload_end_ns,8639.5
 limestone_rip_1_2,bench_workload_start_ns,1512.5
-limestone_rip_1_2,cell_area_um2,17679.7
+limestone_rip_1_2,cell_area_um2,17660.9
 limestone_rip_1_2,core_area_um2,55076
 limestone_rip_1_2,die_area_um2,57165.7
 limestone_rip_1_2,excepted_endpoints,280
 limestone_rip_1_2,exceptions,18
-limestone_rip_1_2,hold_slack_ns,0.011707
+limestone_rip_1_2,hold_slack_ns,0.014263
 limestone_rip_1_2,max_delays_ns,0.869
 limestone_rip_1_2,period_ns,0.869
-limestone_rip_1_2,power_mw,121.625
-limestone_rip_1_2,setup_slack_ns,0.01197
+limestone_rip_1_2,power_mw,121.968
+limestone_rip_1_2,setup_slack_ns,0.018555
 limestone_rip_1_2,synth_cells,72995
 limestone_rip_1_2,timed_endpoints,108576
-limestone_rip_1_2,wire_length_um,789174
+limestone_rip_1_2,wire_length_um,790281
