@@ -449,7 +449,8 @@ Not checked or left open
 * A clean-checkout ``make signoff`` of all three releases has not been run as one command. A clean
   clone of commit 71b5918 built all three layouts with the same final DEFs and netlists as the
   local builds that were signed off (release 1.0 and 1.1) or had the whole run (release 1.2, run
-  46).
+  46), and its sign-off targets for releases 1.0 and 1.1 ended in SIGNOFF PASS (README); release
+  1.2's whole run in it was not repeated.
 * The router's timer reads a full adder's CI-to-SN arc 21 ps faster at FF than OpenROAD's (above);
   the two timers were compared on the hold-padded ends only, not on setup.
 * The diagnosis script's count of hold ends whose launch and capture share a clock net reads the
