@@ -422,6 +422,11 @@ pins and 4 data ends; median difference 0.0 ps). So the arc leaves the router's 
 sign-off's timer on the padded ends and costs at most the padding of those 25. The setup gap of the
 check (13.9 against 18.56 ps) was not looked into.
 
+A clean clone of commit 51d5a1c ran ``.ci/run`` with an empty HOME and only the system paths and
+passed in 9 min 54 s, on a machine with no other run (19 min 29 s at commit 5432a38 beside other
+runs); its release 1.2 layout read the same final database figures as run 46 (setup 13.9 ps, hold
+7.3 ps in the check above) and its final netlist was proved equal to the patched RTL.
+
 The faults entries of release 1.2 that run only with ``--release`` (lost_forward and
 unsynchronized_request) were not run: ``--release`` fails on any open item, so its run of release
 1.2 can't pass while the two goals stay open, and this stop gave the machine's one whole run at a
