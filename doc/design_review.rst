@@ -67,7 +67,8 @@ holds the result.
      - serious
      - Each reset is synchronized into the other domain and clears that side's half. The slave
        answers ERROR to core accesses outstanding at, or issued during, either reset or the init
-       walk. Minimum lengths cover the other side's synchronizer.
+       walk. Minimum lengths cover the other side's synchronizer at every fab_clk period, so
+       ``core_rst_n`` is low for at least 24 core cycles and at least 6 fab cycles.
      - resets
    * - R7
      - With the lane registers behind a gate whose enable is registered a cycle ahead, the first

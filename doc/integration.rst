@@ -86,10 +86,11 @@ either reset is asserted.
    * - Reset
      - Behaviour
    * - ``core_rst_n`` alone
-     - Low for at least 24 core cycles. Blocks and drains the lanes, empties the cold queue,
-       returns the registers, counts and histogram to their reset values and restarts the time
-       base. The lanes accept again no later than 600 core cycles after release, once the init
-       walk and the histogram clear have ended. An AHB access other than ID gets ERROR meanwhile.
+     - Low for at least 24 core cycles and at least 6 fab cycles. Blocks and drains the lanes,
+       empties the cold queue, returns the registers, counts and histogram to their reset values
+       and restarts the time base. The lanes accept again no later than 600 core cycles after
+       release, once the init walk and the histogram clear have ended. An AHB access other than ID
+       gets ERROR meanwhile.
    * - ``ahb_hresetn`` alone
      - Low for at least 8 fab cycles. The slave answers OKAY with ``ahb_hreadyout`` high and takes
        no transfer. Lanes, cold output, configuration and counts are not affected.

@@ -221,13 +221,16 @@ one edge.
 Ready is low while the lanes are blocked or stopped (specification, Flow control and queue sizes).
 With both lanes valid in each cycle on a random page mix and the sweep running, stop is raised so
 rarely that the lanes take 2.0 samples a cycle over any test window. A pass forced by
-CONTROL.force_pass in the second half of an epoch is urgent from its start, and ready can then be
-low for up to 512 cycles. While the sweep is paused and no sample has arrived since the previous
-epoch start, ready is low for one cycle at the next epoch start, or from then on if a skip is
-counted (specification, Schedule).
+CONTROL.force_pass in the second half of an epoch is urgent from its start until the epoch ends,
+and ready can then be low for up to 512 cycles. If it runs across an epoch start, it is urgent
+again only from now[10], and the age pass that the epoch start called for follows it, so the two
+can hold ready low for up to 1,040 cycles (specification, Epoch deadline). While the sweep is
+paused and no sample has arrived since the previous epoch start, ready is low for one cycle at the
+next epoch start, or from then on if a skip is counted (specification, Schedule).
 
 An accepted sample is counted in SAMPLE_COUNT and, when its bank is not tracked, in
-UNTRACKED_COUNT. An untracked sample has no other effect. At 18 banks a page is untracked when bits
+UNTRACKED_COUNT. An untracked sample has no other effect, except that it counts as sample activity
+of the sweep's schedule (specification, Schedule). At 18 banks a page is untracked when bits
 13:9 of its slot are 18 or more (specification, Page map), which is 44% of a uniform page mix. A
 tracked sample changes the histogram and the cold output as given in the specification, section
 Sample processing. An uncontended hit is written to its counter 11 core cycles after acceptance.
@@ -515,11 +518,13 @@ The histogram is read by writing HIST_INDEX once and reading HIST_DATA repeatedl
 the counters in index order. The index of a counter is {region[5:0], bin[4:0]}, so the 32 bins of
 one region are consecutive.
 
-A write to TIME_SHIFT, IDLE_THRESHOLD, a BUDGET or CONTROL.sweep_enable applies to the samples
-accepted, and the passes started, after the write completes. For those between the arrival of the
-request at the core and the completion of the write, either value can apply. A write to TIME_SHIFT
-sets shift_pending and is followed by the walk described in the specification, section Time-shift
-change. Firmware writes TIME_SHIFT again only after shift_pending reads 0.
+A write to TIME_SHIFT, a BUDGET or CONTROL.sweep_enable applies to the samples accepted, and the
+passes started, after the write completes. For those between the arrival of the request at the
+core and the completion of the write, either value can apply. A write to IDLE_THRESHOLD applies to
+the words that the sweep visits after the write completes, so a pass running at the write can
+report by either value. A write to TIME_SHIFT sets shift_pending and is followed by the walk
+described in the specification, section Time-shift change. Firmware writes TIME_SHIFT again only
+after shift_pending reads 0.
 
 Freeze and drain
 ================
@@ -534,8 +539,8 @@ Resets at the ports
 ===================
 
 Let R0 be the first core_clk edge at which ``core_rst_n`` is sampled low and R1 the first edge at
-which it is sampled high again. ``core_rst_n`` must be low for at least 24 core cycles and
-``ahb_hresetn`` for at least 8 fab cycles.
+which it is sampled high again. ``core_rst_n`` must be low for at least 24 core cycles and at
+least 6 fab cycles, and ``ahb_hresetn`` for at least 8 fab cycles.
 
 .. list-table::
    :header-rows: 1
@@ -562,7 +567,8 @@ which it is sampled high again. ``core_rst_n`` must be low for at least 24 core 
        effect.
    * - core reset, state
      - Registers, counts and status bits take their reset values, the histogram reads 0 and all
-       last-touch entries are invalid. ``now`` restarts from 0 at R1.
+       last-touch entries are invalid. ``now`` is 0 after edge R1+1 and k after edge R1+1+k
+       (the shift is 0 after a core reset).
    * - AHB reset
      - From the second fab_clk edge at which ``ahb_hresetn`` is sampled low, and while it stays
        low, the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY and takes no
@@ -652,8 +658,8 @@ one cycle.
        cycles at shift 0).
    * - lane valid at an epoch start that may count a skip
      - Let E be the edge at which now[10:0] becomes 0. A sample accepted at E+1 counts as activity
-       of the ending epoch, so no skip is counted and an age pass without idle reports runs.
-       Ready is low at E+2 only.
+       of the ending epoch, so no skip is counted and an age pass without idle reports runs. A
+       sample accepted at E counts in the same way. Ready is low at E+2 only.
    * - epoch start during a running pass
      - The running pass is not restarted. An age pass that the epoch start called for follows it.
        With the sweep paused and no sample activity a skip is counted as usual.

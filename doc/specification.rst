@@ -274,8 +274,9 @@ has correct parity.
 
 The coarse time ``now`` is 13 bits, {epoch[1:0], stamp[10:0]}. It advances by one tick at the end
 of every 2^shift-th core cycle, with shift from 0 to 19. After a core reset ``now`` and the
-prescaler are 0, and cycles are counted from the first cycle after the reset is released. An epoch
-is 2,048 ticks, and an epoch starts at the tick at which now[10:0] becomes 0.
+prescaler are 0. If R1 is the first edge at which ``core_rst_n`` is sampled high again, ``now`` is
+0 after edge R1+1 and k after edge R1+1+k (the shift is 0 after a core reset). An epoch is 2,048
+ticks, and an epoch starts at the tick at which now[10:0] becomes 0.
 
 The age of an entry is a = (now - {epoch, stamp}) mod 8,192. A bank operation, sample or sweep,
 reads ``now`` in the cycle in which it computes its age register, which is the cycle after its raw
@@ -424,8 +425,8 @@ Stop loop and bank queue
 A bank serves 0.5 operations a cycle. A random page mix brings 2/32 = 0.0625 samples a cycle to each
 bank at any bank count, and the sweep at shift 0 needs 256 operations per 2,048 cycles (0.125 a
 cycle), so the bank port is loaded to 37.5% with the sweep running. Samples go ahead of a
-non-urgent sweep, which can delay a sample by at most three cycles (the write slots of three sweep
-reads already issued).
+non-urgent sweep, which can delay a sample by at most four cycles (the write slots of three sweep
+reads already issued, and one cycle in which the sample waits behind a sweep read of its own word).
 
 The stop level is set from the queue's tail. In a Markov model of one bank, with each lane hitting
 the bank with probability 1/32 in each cycle, the port rule above and a sweep that takes any
@@ -488,9 +489,11 @@ Cold credits
 ------------
 
 A sweep visit can report both entries of a word in one operation, so COLD_BUFFER is 2. The
-collector pushes at most one record a cycle for all the banks, so one credit per bank
-(COLD_CREDITS) is enough. The cold path does not hold a sample or the sweep. A report that
-finds the bank's cold buffer full is deferred as described in Sample processing.
+collector pushes at most one record a cycle for all the banks, and each bank holds one credit
+(COLD_CREDITS). One bank passes a report every five cycles, the round trip of its credit, so a pass
+that finds idle pages in most words of one bank defers most of them to later passes. The cold path
+does not hold a sample or the sweep. A report that finds the bank's cold buffer full is deferred as
+described in Sample processing.
 
 Histogram
 =========
@@ -589,10 +592,10 @@ set).
 
 Let E be the edge at which now[10:0] becomes 0. The pass is chosen in the cycle after E, and a lane
 valid input in that cycle also counts as sample activity of the ending epoch. At an epoch start
-that may count a skip (sweep paused, no sample activity so far and no catch-up pass running) both
-ready registers are loaded low at E+1, so no sample is accepted at E+2. Without this hold a sample
-accepted at E+2 could clear ``idle_ticks`` before the catch-up pass reads it. When a skip is
-counted, ready then stays low for the skipped epoch. Otherwise ready returns at E+3.
+that may count a skip (sweep paused, no sample activity before edge E and no catch-up pass
+running) both ready registers are loaded low at E+1, so no sample is accepted at E+2. Without this
+hold a sample accepted at E+2 could clear ``idle_ticks`` before the catch-up pass reads it. When a
+skip is counted, ready then stays low for the skipped epoch. Otherwise ready returns at E+3.
 
 Epoch deadline
 --------------
@@ -601,7 +604,11 @@ The sweep yields to samples, but a pass becomes urgent and goes ahead of samples
 half of the epoch (now[10] set). Catch-up and init passes are urgent from their start. An urgent
 pass takes all read slots and finishes the 256 words of a bank in 512 cycles, while the second
 half of an epoch lasts 1,024 x 2^shift cycles. A pass started at an epoch start therefore ends
-within its epoch, with at least 512 cycles to spare at shift 0. Under a full random load at shift 0
+within its epoch, with at least 512 cycles to spare at shift 0. An age pass held behind a forced
+pass that ran across its epoch start can end after the next epoch start. Such a forced pass is
+urgent again from now[10] for up to 512 cycles, and the age pass is urgent from its start for
+another 512. The two passes together can therefore hold ready low for up to 1,040 cycles, which
+covers the few cycles in which one ends and the other starts. Under a full random load at shift 0
 a pass ends after about 585 cycles and does not become urgent.
 
 Between two visits of a word by passes in consecutive epochs at most 3,072 ticks pass (a visit at
@@ -896,7 +903,7 @@ the other clock are rounded up to whole cycles of the reset's clock.
    * - needed
      - 15
    * - minimum length of ``core_rst_n`` low
-     - 24
+     - 24, and at least 6 fab cycles
 
 .. list-table::
    :header-rows: 1
@@ -917,7 +924,16 @@ the other clock are rounded up to whole cycles of the reset's clock.
    * - minimum length of ``ahb_hresetn`` low
      - 8
 
-The minimum lengths leave 9 core cycles and 1 fab cycle of margin.
+The tables count the steps at a 2.0 ns fab_clk, where the minimum lengths leave 9 core cycles and
+1 fab cycle of margin. At any fab_clk period the core reset needs five core cycles and four fab
+cycles (sampling, two stages and the drop of the request), which with the rounding of the two fab
+steps is less than 4 fab cycles plus 7 core cycles. Six fab cycles cover that from a fab_clk period
+of 3.04 ns (3.5 core cycles) up, and at shorter periods it is at most 21 core cycles, so a reset of
+at least 24 core cycles and at least 6 fab cycles leaves at least one core cycle of margin at every
+fab_clk period. The 6 fab cycles govern above 3.48 ns. A core reset shorter than one fab cycle can
+fall between two fab_clk edges, and an outstanding access then waits with ``ahb_hreadyout`` low
+until an AHB reset. The AHB reset needs fewer fab cycles at a slower fab_clk, so its margin stays
+at least 1 fab cycle.
 
 Configuration crossing
 ======================
