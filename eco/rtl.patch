@@ -43,6 +43,116 @@ diff -ruN a/rtl/lr_ahb_slave.v b/rtl/lr_ahb_slave.v
  
    localparam [1:0] STATE_IDLE  = 2'd0;
    localparam [1:0] STATE_START = 2'd1;
+diff -ruN a/rtl/lr_bank.v b/rtl/lr_bank.v
+--- a/rtl/lr_bank.v
++++ b/rtl/lr_bank.v
+@@ -70,7 +70,7 @@
+   localparam [1:0] MODE_CATCHUP = 2'd1;
+   localparam [1:0] MODE_INIT    = 2'd2;
+ 
+-  // queue record: {same, write, budget, tag, entry, word}
++  // queue record: {same page, write, budget, tag, entry, word}
+   localparam RECORD_BITS = 39;
+ 
+   // cold record: {epoch, write, cause, tag, entry, word}
+@@ -174,9 +174,12 @@
+   wire [RECORD_BITS-1:0] record0 = {1'b0, request0_write, request0_budget, request0_tag, request0_entry, request0_word};
+   wire [RECORD_BITS-1:0] record1 = {1'b0, request1_write, request1_budget, request1_tag, request1_entry, request1_word};
+ 
+-  // lane 1 in the same cycle as lane 0 is marked so that it takes lane 0's time
++  // Lane 1 of a pair takes its own time, since a sweep read between the pair's two reads can restamp
++  // its word. Lane 1 that carries lane 0's page is marked, so that it counts age 0 on lane 0's entry.
++  wire                   same_page     = (request0_tag == request1_tag) & (request0_word == request1_word)
++                                       & (request0_entry == request1_entry);
+   wire [RECORD_BITS-1:0] first_record  = match0 ? record0 : record1;
+-  wire [RECORD_BITS-1:0] second_record = {1'b1, record1[RECORD_BITS-2:0]};
++  wire [RECORD_BITS-1:0] second_record = {same_page, record1[RECORD_BITS-2:0]};
+   wire                   first_valid   = match0 | match1;
+   wire                   second_valid  = match0 & match1;
+ 
+@@ -246,14 +249,13 @@
+   reg [12:0] stage5_limit;
+   reg [12:0] stage5_time;
+   reg        stage5_hit;
++  reg        stage5_pair;
+   reg        stage5_cold;
+   reg  [1:0] stage5_live;
+   reg  [1:0] stage5_zero;
+   reg  [1:0] stage5_restamp_parity;
+   reg        stage5_error;
+ 
+-  reg [12:0] last_sample_time;
+-
+   // sweep walk
+   reg        done_seq;
+   reg        walk_finished;
+@@ -376,7 +378,7 @@
+   wire        bad0    = ^stored0;
+   wire        bad1    = ^stored1;
+ 
+-  wire [12:0] op_time     = (stage4_sample & stage4_same) ? last_sample_time : now;
++  wire [12:0] op_time     = now;
+   wire        time_parity = ^op_time;
+   wire [12:0] age0        = op_time - stored0[28:16];
+   wire [12:0] age1        = op_time - stored1[28:16];
+@@ -411,6 +413,7 @@
+     stage5_limit <= limit_next;
+     stage5_time <= op_time;
+     stage5_hit <= stage4_valid & stage4_sample & hit;
++    stage5_pair <= stage4_sample & stage4_same;
+     stage5_cold <= selected[30];
+     stage5_live[0] <= stage4_valid & ~stage4_sample & stored0[29] & ~bad0;
+     stage5_live[1] <= stage4_valid & ~stage4_sample & stored1[29] & ~bad1;
+@@ -420,11 +423,6 @@
+     stage5_restamp_parity[1] <= ~(^stored1[28:16] ^ time_parity);
+   end
+ 
+-  always @(posedge bank_clk) begin
+-    if (stage4_valid & stage4_sample)
+-      last_sample_time <= op_time;
+-  end
+-
+   // edge 6 bin, budget test, cold rules and write-back
+   wire [12:0] stage5_age [0:1];
+   wire [1:0]  reach;
+@@ -448,7 +446,7 @@
+       wire [12:0] time_next;
+       wire        parity_next;
+ 
+-      assign reach[i]     = (stage5_age[i] >= stage5_limit);
++      assign reach[i]     = (stage5_age[i] >= stage5_limit) & ~(stage5_pair & (stage5_entry == i));
+       assign saturate[i]  = stage5_live[i] & (stage5_age[i][12] | (catchup_mode & ~reach[i]));
+       assign want[i]      = (stage5_live[i] & report_idle_copy & ~old_entry[30] & (catchup_mode ? saturate[i] : reach[i]))
+                           | (sampled & reach[i] & ~stage5_cold);
+@@ -489,7 +487,7 @@
+   // result buffer
+   wire [12:0] hit_age = stage5_entry ? stage5_age1 : stage5_age0;
+   wire [5:0]  hit_region = stage5_entry ? stage5_data[47:42] : stage5_data[15:10];
+-  wire [4:0]  hit_bin = (hit_age == 13'd0) ? 5'd0
++  wire [4:0]  hit_bin = ((hit_age == 13'd0) | stage5_pair) ? 5'd0
+                       : hit_age[12] ? 5'd31
+                       : shift_copy + {1'b0, top_bit(hit_age[11:0])};
+ 
+@@ -588,9 +586,6 @@
+   assign parity_error = stage5_error;
+ 
+   // activity
+-  wire cold_sample_held = ((cold_count != 2'd0) & ~cold_head[25])
+-                        | ((cold_count == 2'd2) & ~(cold_read ? cold_flat[25] : cold_flat[COLD_BITS+25]));
+-
+   assign busy = ~queue_empty
+                   | stage3_valid
+                   | stage4_valid
+@@ -605,8 +600,7 @@
+ 
+   assign sample_busy = ~queue_empty
+                      | (samples_in_flight != 2'd0)
+-                     | (result_count != 3'd0)
+-                     | cold_sample_held;
++                     | (result_count != 3'd0);
+   assign queue_high  = queue_high_reg;
+ 
+ endmodule
 diff -ruN a/rtl/lr_cold_queue.v b/rtl/lr_cold_queue.v
 --- a/rtl/lr_cold_queue.v
 +++ b/rtl/lr_cold_queue.v
@@ -147,7 +257,15 @@ diff -ruN a/rtl/lr_csr_core.v b/rtl/lr_csr_core.v
      | ({32{budget_select}}                    & {20'd0, budget_read});
  
    // histogram access engine
-@@ -323,6 +330,7 @@
+@@ -237,7 +244,6 @@
+     if (reset_q) begin
+       state          <= STATE_IDLE;
+       ack_q          <= 1'b0;
+-      error_q        <= 1'b0;
+       abandoned      <= 1'b0;
+       access_valid_q <= 8'd0;
+       access_op_q    <= OP_READ;
+@@ -323,6 +329,7 @@
        shift_toggle          <= 1'b0;
        overflow_clear_toggle <= 1'b0;
        parity_clear_toggle   <= 1'b0;
@@ -155,7 +273,7 @@ diff -ruN a/rtl/lr_csr_core.v b/rtl/lr_csr_core.v
      end else begin
        if (write_strobe & word_select[WORD_CONTROL]) begin
          sweep_enable_q <= request_wdata[0];
-@@ -339,6 +347,9 @@
+@@ -339,6 +346,9 @@
          if (request_wdata[6]) begin
            parity_clear_toggle <= ~parity_clear_toggle;
          end
@@ -165,7 +283,7 @@ diff -ruN a/rtl/lr_csr_core.v b/rtl/lr_csr_core.v
        end
  
        if (write_strobe & word_select[WORD_TIME_SHIFT]) begin
-@@ -438,7 +449,8 @@
+@@ -438,7 +448,8 @@
      end
    end
  
