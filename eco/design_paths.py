@@ -2,12 +2,18 @@
 
 Sign-off runs from the project's root, so the RTL, bench and model of the patched copy under
 build/eco/src are named with that folder in front. The specification, the flow settings and the
-macros stay the project's own. Usage: design_paths.py DESIGN_JSON PREFIX
+macros stay the project's own. Bench runs that only the patched bench has are added from a file of
+one run a line. Usage: design_paths.py DESIGN_JSON PREFIX [--runs FILE]
 """
+import argparse
 import json
-import sys
 
-path, prefix = sys.argv[1], sys.argv[2].rstrip('/')
+parser = argparse.ArgumentParser()
+parser.add_argument('design')
+parser.add_argument('prefix')
+parser.add_argument('--runs')
+args = parser.parse_args()
+path, prefix = args.design, args.prefix.rstrip('/')
 with open(path) as handle:
     design = json.load(handle)
 
@@ -22,6 +28,13 @@ bench = design['bench']
 bench['files'] = [moved(name) for name in bench['files']]
 bench['inc'] = [moved(name) for name in bench['inc']]
 design['model'] = moved(design['model'])
+if args.runs:
+    with open(args.runs) as handle:
+        runs = [line.strip() for line in handle if line.strip() and not line.startswith('#')]
+    for run in runs:
+        if run in bench['plusargs']:
+            raise SystemExit(f'{args.runs}: run {run} is already in the design description')
+    bench['plusargs'] += runs
 with open(path, 'w') as handle:
     json.dump(design, handle, indent=2)
     handle.write('\n')
