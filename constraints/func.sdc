@@ -34,10 +34,13 @@ set_load 4 [all_outputs]
 
 # scan enable
 # There is no capture mode, so scan_en is held low in functional operation. The flow sets FLOW_SCAN_FREE
-# to leave it free, so that shift paths are timed and repaired for hold there.
+# to leave it free, so that shift paths and scan_en itself are timed and repaired for hold there. With
+# FLOW_SCAN_FREE=both it is repaired against both clocks, as the shift mode of sign-off times it.
 if {[info exists ::env(FLOW_SCAN_FREE)]} {
-  # scan_en only changes with the clocks stopped, and the fabric chain is timed in shift mode alone
-  set_false_path -from [get_ports scan_en] -to [get_clocks fab_clk]
+  if {$::env(FLOW_SCAN_FREE) ne "both"} {
+    # release 1.0's flow repairs scan_en into the core's registers alone
+    set_false_path -from [get_ports scan_en] -to [get_clocks fab_clk]
+  }
   # scan_en reaches every scan flop and clock gate, and its setup is timed against the shift period
   set_false_path -setup -from [get_ports scan_en]
 } else {
@@ -86,6 +89,13 @@ set_input_delay {*}$fab_outside -min 0 $ahb_inputs
 set_output_delay {*}$fab_outside -max 800 $ahb_outputs
 set_output_delay {*}$fab_outside -min 0 $ahb_outputs
 
+# a change of scan_en at the fabric clock's registers, repaired for hold into the core's registers,
+# whose gated tree arrives up to 400 ps later
+if {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FREE) eq "both"} {
+  set_input_delay {*}$fab_outside -max 435 -add_delay [get_ports scan_en]
+  set_input_delay {*}$fab_outside -min 0 -add_delay [get_ports scan_en]
+}
+
 # fabric scan chain (chain 15)
 set_input_delay {*}$fab_outside -max 435 [get_ports {scan_in[15]}]
 set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[15]}]
@@ -95,9 +105,9 @@ set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[15]}]
 
 # fabric to core crossings
 # cfg_req and fab_reset enter the core through two-flop synchronizers. The bound keeps the skew between a request and its held fields under one core period.
-set_max_delay 869 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_cells {u_csr_core.u_request_sync.stage1* u_csr_core.u_fab_reset_sync.stage1*}]
+set_max_delay 869 -ignore_clock_latency -from [get_cells {u_ahb_slave.request_q* u_ahb_slave.reset_q*}] -to [get_cells {u_csr_core.u_request_sync.stage1* u_csr_core.u_fab_reset_sync.stage1*}]
 # synchronizer inputs have no hold requirement
-set_false_path -hold -from [get_clocks fab_clk] -to [get_cells {u_csr_core.u_request_sync.stage1* u_csr_core.u_fab_reset_sync.stage1*}]
+set_false_path -hold -from [get_cells {u_ahb_slave.request_q* u_ahb_slave.reset_q*}] -to [get_cells {u_csr_core.u_request_sync.stage1* u_csr_core.u_fab_reset_sync.stage1*}]
 # cfg_addr, cfg_write and cfg_wdata are held while cfg_req is high and are read only after the synchronized request, two core cycles later.
 set_max_delay 869 -ignore_clock_latency -from [get_cells {u_ahb_slave.address_q* u_ahb_slave.write_q* u_ahb_slave.wdata_q*}] -to [get_clocks core_clk]
 # held fields are stable when sampled, so hold cannot be violated
@@ -105,9 +115,9 @@ set_false_path -hold -from [get_cells {u_ahb_slave.address_q* u_ahb_slave.write_
 
 # core to fabric crossings
 # cfg_ack and the core reset level enter the fabric domain through two-flop synchronizers.
-set_max_delay 869 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {u_ahb_slave.u_ack_sync.stage1* u_ahb_slave.u_core_reset_sync.stage1*}]
+set_max_delay 869 -ignore_clock_latency -from [get_cells {u_csr_core.ack_q* u_clock_control.rst_core_q*}] -to [get_cells {u_ahb_slave.u_ack_sync.stage1* u_ahb_slave.u_core_reset_sync.stage1*}]
 # synchronizer inputs have no hold requirement
-set_false_path -hold -from [get_clocks core_clk] -to [get_cells {u_ahb_slave.u_ack_sync.stage1* u_ahb_slave.u_core_reset_sync.stage1*}]
+set_false_path -hold -from [get_cells {u_csr_core.ack_q* u_clock_control.rst_core_q*}] -to [get_cells {u_ahb_slave.u_ack_sync.stage1* u_ahb_slave.u_core_reset_sync.stage1*}]
 # cfg_rdata and cfg_error are held while cfg_ack is high and are read only after the synchronized acknowledge.
 set_max_delay 869 -ignore_clock_latency -from [get_cells {u_csr_core.rdata_q* u_csr_core.error_q*}] -to [get_clocks fab_clk]
 # held fields are stable when sampled, so hold cannot be violated

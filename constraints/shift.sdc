@@ -32,9 +32,6 @@ set_max_transition -clock_path 50 [all_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# scan enable held high while the chains shift
-set_case_analysis 1 [get_ports scan_en]
-
 # core_clk ports
 set core_outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {
@@ -71,9 +68,9 @@ set_input_delay {*}$fab_outside -min 0 -add_delay [get_ports scan_en]
 # fabric to core crossings
 # The two shift clocks come from separate tester channels, so the crossings keep their functional bounds.
 # cfg_req and fab_reset enter the core through two-flop synchronizers.
-set_max_delay 869 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_cells {u_csr_core.u_request_sync.stage1* u_csr_core.u_fab_reset_sync.stage1*}]
+set_max_delay 869 -ignore_clock_latency -from [get_cells {u_ahb_slave.request_q* u_ahb_slave.reset_q*}] -to [get_cells {u_csr_core.u_request_sync.stage1* u_csr_core.u_fab_reset_sync.stage1*}]
 # synchronizer inputs have no hold requirement
-set_false_path -hold -from [get_clocks fab_clk] -to [get_cells {u_csr_core.u_request_sync.stage1* u_csr_core.u_fab_reset_sync.stage1*}]
+set_false_path -hold -from [get_cells {u_ahb_slave.request_q* u_ahb_slave.reset_q*}] -to [get_cells {u_csr_core.u_request_sync.stage1* u_csr_core.u_fab_reset_sync.stage1*}]
 # cfg_addr, cfg_write and cfg_wdata are held while cfg_req is high and are read only after the synchronized request.
 set_max_delay 869 -ignore_clock_latency -from [get_cells {u_ahb_slave.address_q* u_ahb_slave.write_q* u_ahb_slave.wdata_q*}] -to [get_clocks core_clk]
 # held fields are stable when sampled, so hold cannot be violated
@@ -81,9 +78,9 @@ set_false_path -hold -from [get_cells {u_ahb_slave.address_q* u_ahb_slave.write_
 
 # core to fabric crossings
 # cfg_ack and the core reset level enter the fabric domain through two-flop synchronizers.
-set_max_delay 869 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {u_ahb_slave.u_ack_sync.stage1* u_ahb_slave.u_core_reset_sync.stage1*}]
+set_max_delay 869 -ignore_clock_latency -from [get_cells {u_csr_core.ack_q* u_clock_control.rst_core_q*}] -to [get_cells {u_ahb_slave.u_ack_sync.stage1* u_ahb_slave.u_core_reset_sync.stage1*}]
 # synchronizer inputs have no hold requirement
-set_false_path -hold -from [get_clocks core_clk] -to [get_cells {u_ahb_slave.u_ack_sync.stage1* u_ahb_slave.u_core_reset_sync.stage1*}]
+set_false_path -hold -from [get_cells {u_csr_core.ack_q* u_clock_control.rst_core_q*}] -to [get_cells {u_ahb_slave.u_ack_sync.stage1* u_ahb_slave.u_core_reset_sync.stage1*}]
 # cfg_rdata and cfg_error are held while cfg_ack is high and are read only after the synchronized acknowledge.
 set_max_delay 869 -ignore_clock_latency -from [get_cells {u_csr_core.rdata_q* u_csr_core.error_q*}] -to [get_clocks fab_clk]
 # held fields are stable when sampled, so hold cannot be violated

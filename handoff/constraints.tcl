@@ -4,7 +4,7 @@ proc fail {message} {
 }
 
 # Read without a built tree, the port delays count from the clock edge and name no register pin.
-# scan_en is free only in the flow, and held by case analysis in both modes of sign-off.
+# scan_en is held at 0 by case analysis in func and timed in shift, as in sign-off, and free only in the flow.
 unset -nocomplain ::env(FLOW_SCAN_FREE)
 set ::env(SIGNOFF_MODE) $::env(VIEW_MODE)
 set ::env(SIGNOFF_ROLE) slow

@@ -58,8 +58,8 @@ set sink [open $model_sdc w]
 puts $sink [join $lines \n]
 close $sink
 
-# The constraints pick their derates by role, as in sign-off. scan_en is free only in the flow, and
-# held by case analysis in both modes of sign-off.
+# The constraints pick their derates by role, as in sign-off. scan_en is held at 0 by case analysis in
+# func and timed in shift, as in sign-off, and free only in the flow.
 unset -nocomplain ::env(FLOW_SCAN_FREE)
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner

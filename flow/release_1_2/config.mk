@@ -2,6 +2,10 @@
 # report line that justifies it in the release 1.2 run record (runs/release_1_2.rst).
 include $(PROJECT_DIR)/flow/config.mk
 
+# scan_en: the shift mode of sign-off times it against both clocks, and a change at the fabric clock's
+# registers missed hold into the core's gated registers by up to 185 ps at SS (release 1.3 record)
+export FLOW_SCAN_FREE = both
+
 # pins: every signal pin at release 1.0's position and layer, from the committed pin table, ahead of
 # the timing-driven placement; the edge regions of flow/pins.tcl are not needed
 export PRE_IO_PLACEMENT_TCL =
