@@ -160,5 +160,5 @@ include checks.mk
 include handoff/handoff.mk
 include checks/assertions.mk
 include formal/formal.mk
-include eco/eco.mk
+include eco/copy.mk
 include flow/release_1_2/release.mk

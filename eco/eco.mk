@@ -1,34 +1,16 @@
-# Release 1.1 is built from a patched copy of the sources and its own work folder, so that release
-# 1.0's results and its synthesized netlist stay as they are.
+# Release 1.1: the functional ECO on release 1.0's routed database. The Makefile no longer includes these
+# rules, since the layout of release 1.3 is a full one. They ran at the commit that the README names, with
+# eco/copy.mk and that commit's patches.
 # a second copy may be built beside it (ECO_DIR=eco_bench), and sign-off reads it with -D eco_dir=...
-ECO_DIR     ?= eco
-ECO_HOME     = $(shell mkdir -p build && realpath build)/$(ECO_DIR)
-ECO_SRC      = $(ECO_HOME)/src
 ECO_WORK     = $(ECO_HOME)/flow
-ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
 ECO_RESULTS  = $(ECO_WORK)/results/asap7/$(DESIGN)/base
 ECO_LOGS     = $(ECO_WORK)/logs/asap7/$(DESIGN)/base
 ECO_REPORTS  = $(ECO_WORK)/reports/asap7/$(DESIGN)/base
 ECO_CONFIG   = signoff/limestone_rip_1_1.toml
 # the copy's own make, with the ECO's work folder
 ECO_MAKE     = $(MAKE) --no-print-directory -C $(ECO_SRC) WORK_HOME=$(ECO_WORK) THREADS=$(THREADS) ECO_COPY=1
-ECO_COPY_OUT = --exclude=./build --exclude=./.git --exclude=./.ci
 
-.PHONY: eco-src eco-synth
-
-# The copy is made afresh and written over the old one file by file where the content differs, so that
-# the dates of unchanged files stay. Paths in the copy's design description are made relative to the
-# project's root, from which sign-off runs.
-eco-src:
-	rm -rf $(ECO_HOME)/src.new
-	mkdir -p $(ECO_HOME)/src.new $(ECO_SRC)
-	tar -c $(ECO_COPY_OUT) -f - . | tar -x -C $(ECO_HOME)/src.new
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_HOME)/src.new -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	python3 eco/design_paths.py $(ECO_HOME)/src.new/design.json build/$(ECO_DIR)/src
-	rsync -a --checksum --delete --exclude=/build $(ECO_HOME)/src.new/ $(ECO_SRC)/
-	rm -rf $(ECO_HOME)/src.new
+.PHONY: eco-synth
 
 # synthesis of the patched RTL, by the copy's own synthesis rule
 eco-synth: eco-src
@@ -190,7 +172,6 @@ eco-handoff-check: eco
 
 # The project's hand-off targets take release 1.1 along, except inside the copy itself and where the
 # caller builds the ECO's views on its own (ECO_WITH_HANDOFF empty), as the sign-off does.
-ECO_WITH_HANDOFF ?= 1
 ifeq ($(ECO_COPY)$(ECO_WITH_HANDOFF),1)
 handoff: eco-handoff
 handoff-check: eco-handoff-check

@@ -129,7 +129,7 @@ r12-pin-compare-bad:
 # the early check of the placed layout, the final database check and the equivalence proof
 .PHONY: r12-early r12-flow-check r12-equiv r12-xcheck
 r12-early: r12-place
-	signoff run $(R12_CONFIG) --early $(R12_RESULTS)/3_place.def
+	signoff run $(R13_CONFIG) --early $(R12_RESULTS)/3_place.def
 
 r12-flow-check: r12-gds
 	$(R12_MAKE) flow-check
@@ -152,7 +152,27 @@ r12-release: r12-gds
 	$(R12_MAKE) recovery-start
 	signoff run $(R12_CONFIG) --release -j 4
 
-# The project's hand-off targets take release 1.2 along, as they take release 1.1 (eco/eco.mk).
+# Release 1.3 is the layout of this flow signed off at the locked limits alone, without release 1.2's
+# recovery goals: its function checks, its whole sign-off with the project's own scripts, views, broken
+# copies and unit proofs run in the copy, and its release bars.
+R13_CONFIG = signoff/limestone_rip_1_3.toml
+.PHONY: r13-function r13-signoff r13-release
+r13-function: r12-src
+	signoff run $(R13_CONFIG) --only lock,design,bench,coverage,mutants -j 8
+
+r13-signoff: r12-gds
+	status=0; \
+	$(R12_MAKE) recovery-start || status=1; \
+	signoff run $(R13_CONFIG) -j 4 || status=1; \
+	$(R12_MAKE) -k own-checks own-checks-bad xcheck xcheck-bad handoff-check handoff-check-bad \
+	  assertions-bad formal formal-bad || status=1; \
+	exit $$status
+
+r13-release: r12-gds
+	$(R12_MAKE) recovery-start
+	signoff run $(R13_CONFIG) --release -j 4 --out build/signoff/limestone_rip_1_3_release
+
+# The project's hand-off targets take the full layout along.
 ifeq ($(ECO_COPY)$(ECO_WITH_HANDOFF),1)
 handoff: r12-handoff
 handoff-check: r12-handoff-check
