@@ -138,8 +138,8 @@ holds the result.
      - serious
      - The crossing is a four-phase level handshake whose reset level is its idle level. A falling
        request never starts an access, and after a reset the core waits to see the request low
-       once before it takes one.
-     - resets
+       once before it takes one. The request fields and the result have no reset (D3).
+     - resets, refusal
    * - S3
      - A TIME_SHIFT write started the walk while samples were still in the bank pipelines, so a
        word written back after the walk could carry a stamp at the old scale.
@@ -201,9 +201,9 @@ and are to be reviewed in the same way.
    * - C6
      - Lane 1 of a pair that reaches one bank in one cycle is served at least a cycle after lane
        0, so the age of a same-page pair depended on the phase of the tick.
-     - Lane 1 takes lane 0's time, so the same page on both lanes gives age 0 and bin 0 at every
-       shift.
-     - latency, forwarding
+     - Lane 1 that carries lane 0's page counts age 0 on lane 0's entry (D1), so the same page on
+       both lanes gives age 0 and bin 0 at every shift.
+     - latency, forwarding, restamp
    * - C7
      - An invalid entry with bad parity was written back unchanged by the sweep and never flagged.
      - The sweep writes every entry with bad parity as all zero and sets STATUS.parity_error.
@@ -426,3 +426,70 @@ covering run.
      - The frozen layouts of releases 1.0 and 1.1 move to ``make signoff``; the function checks run
        once per source set; CI aims at 30 minutes.
      - CI time on a clean clone
+
+Release 1.3 repairs
+===================
+
+Release 1.3 mends three defects of the release 1.1 function and times ``scan_en`` in shift (D1 to
+D4), in one full layout with release 1.2's flow settings. The mends were reviewed before the layout
+by a reviewer who had no part in them and had the requirements, the documents and both RTL trees,
+and the findings are F1 and F2. runs/release_1_3.rst gives the figures of each covering run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - Lane 1 of a same-cycle pair took the time of lane 0's operation, while a sweep read between
+       the pair's two reads could restamp its word. A saturated entry then aged 4,096 less the gap,
+       counted in bin shift + 11 within budget, cleared its cold bit and was reported idle again.
+     - serious
+     - Every sample takes the time of its own operation. Lane 1 that carries lane 0's page is
+       marked at the bank's input and counts age 0 on the entry that lane 0 wrote (C6 stands).
+     - restamp
+   * - D2
+     - A reuse report waiting in a bank's cold buffer counted as sample activity, so with
+       ``cold_ready`` low STATUS.drained stayed 0, a TIME_SHIFT write never applied and
+       ``idle_ticks`` and the skip count stood still.
+     - serious
+     - Sample activity is the bank's queue, pipeline and result buffer. The cold buffer keeps only
+       the bank's clock gate open.
+     - backlog
+   * - D3
+     - The core reset cleared the error bit in the cycle in which it dropped the acknowledge. A
+       fabric edge that saw the synchronized acknowledge before the synchronized reset took the
+       cleared bit and ended a refused access with OKAY.
+     - minor
+     - The result (read data and error bit) has no reset and changes only when the next access is
+       performed, like the request fields on the fabric side (S2 stands).
+     - refusal
+   * - D4
+     - Shift held ``scan_en`` at 1 by case analysis, so its tree to the scan enables, clock-gate
+       test enables and SRAM holds was timed in neither mode.
+     - eased
+     - Shift times ``scan_en`` against both clocks like its other ports. The crossing bounds name
+       their launching registers instead of the clocks, so they no longer cover ``scan_en``, and
+       the flow repairs the hold of a change at the fabric clock's registers into the core's.
+     - slack check of the sign-off run, shift mode at three corners
+   * - F1
+     - The first mend of D1 gave age 0 to any entry stamped with lane 0's time. Above shift 0 other
+       samples share that tick, so a lone sample's page hit by lane 1 one cycle later counted age 0
+       and no reuse record where its own time gives age 1, bin 3 and a record at budget 0.
+     - moderate
+     - The bank marks lane 1 when it carries lane 0's page (tag, word and entry equal), which also
+       leaves the read-to-age path without a stamp compare.
+     - restamp; the reviewer's bank-level case at shift 3
+   * - F2
+     - A TIME_SHIFT write applies once the block has drained, whether or not a pass is running. The
+       rest of a running pass then ages old-scale stamps at the new rate: a forced pass at shift 4
+       followed by TIME_SHIFT 0 reported a page idle 123 ticks after its install, under a threshold
+       of 200. The interface applies a TIME_SHIFT write to passes started after it.
+     - minor
+     - Not mended in release 1.3, which carries only D1 to D4. The fix is to wait for the running
+       pass as well before the shift applies.
+     - open (README)

@@ -144,8 +144,8 @@ and latest output arrival, at each corner of each mode. They were written from c
 without a driving cell on the inputs, so that no input arc includes one, and in a session of one
 corner each, so that no corner takes another's delays. The writer left the derates off the
 clock-to-output arcs, and the finish step applies them (tools/README.rst). The check holds every
-model figure to the block's own timing within 5 ps. ``scan_en`` has no arcs, because both modes
-hold it by case analysis. The models state no minimum period, pulse width or internal clock-tree
+model figure to the block's own timing within 5 ps. ``scan_en`` has setup and hold arcs in the
+shift models, against both clocks, and none in the func models, which hold it at 0. The models state no minimum period, pulse width or internal clock-tree
 arc, and paths through the SRAMs rest on their typical-only views, so those figures are estimates.
 
 Hold margin
@@ -188,7 +188,9 @@ The block has full scan in 16 chains, each from ``scan_in[k]`` to ``scan_out[k]`
      - the AHB slave and the fabric side of the crossings
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` high, which opens every clock gate and holds
-the SRAM chip enables low. SDFH has only a QN output, so a bit leaves a chain of n flops inverted
+the SRAM chip enables low. ``scan_en`` is timed in shift like the other shift ports, against the
+edges of both clocks with their edges aligned, so it may change from 0 to 3.0 ns after a shift edge
+and must be steady from then until the next. SDFH has only a QN output, so a bit leaves a chain of n flops inverted
 when n is odd. There is no capture mode: ``scan_en`` must stay low in functional operation, and the
 tester captures with the functional clocks. ``make scan-shift`` simulates a shift through all
 chains of the final netlist.

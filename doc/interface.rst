@@ -241,7 +241,9 @@ Cold output
 A record is presented with ``cold_valid`` high and is taken at a rising edge at which
 ``cold_ready`` is also high. The record is held unchanged while ``cold_valid`` is high and
 ``cold_ready`` is low. ``cold_ready`` may be low for any time. Reports are then deferred in the
-banks and counted in DEFERRED_COUNT, and no sample or sweep waits.
+banks and counted in DEFERRED_COUNT, and no sample or sweep waits. Reports that wait in the banks
+or the cold queue hold neither STATUS.drained nor a TIME_SHIFT change, and they are not sample
+activity of the sweep's schedule.
 
 Records made by one bank leave in the order in which the bank made them. The order between
 records of different banks is free. A record that enters the cold queue is counted in
@@ -594,7 +596,7 @@ one cycle.
      - Outcome
    * - both lanes to one bank in one cycle
      - Both samples are queued and lane 0 is served first. Lane 1 waits at least one cycle, so its
-       latency exceeds 11 cycles, but its age is taken at the time of lane 0's operation.
+       latency exceeds 11 cycles, and its age is taken at the time of its own operation.
        Nothing is lost.
    * - both lanes to one word in one cycle, different entries
      - Served as two read-modify-writes of the word in lane order. The second takes the word

@@ -284,8 +284,9 @@ read data is registered. For an uncontended sample accepted at edge 0 this is th
 after edge 4. Samples that meet in a bank take their time as follows:
 
 - When both lanes bring a sample to one bank in one cycle, lane 0 is served first and lane 1 takes
-  the time of lane 0's operation. The same page on both lanes in one cycle therefore has age 0 and
-  counts in bin 0 at every shift.
+  the time of its own operation. When both carry the same page, lane 1 finds the entry that lane 0
+  wrote and its age is 0, so the same page on both lanes in one cycle counts in bin 0 at every
+  shift.
 - Back-to-back samples of one page on one lane each take the time of their own operation. At shift
   0 the second is stalled one cycle by the same-word rule (Pipeline) and has age 2, which counts in
   bin 1.
@@ -586,7 +587,8 @@ to CONTROL.force_pass starts an age pass at once, with idle reports if the sweep
 ignored while a pass is active.
 
 Sample activity is any valid lane capture register, map record or column request, or any bank
-with a sample in its queue or pipeline. ``idle_ticks`` counts ticks since the last cycle with
+with a sample in its queue, its pipeline or its result buffer. A report waiting in a bank's cold
+buffer is not sample activity. ``idle_ticks`` counts ticks since the last cycle with
 sample activity, is cleared in any cycle with sample activity, and saturates at 4,096 (bit 12
 set).
 
@@ -690,7 +692,8 @@ Freeze and drain
 Firmware reads a consistent histogram by setting CONTROL.freeze at an epoch boundary, waiting for
 the pipeline to drain and reading the counters. Freeze blocks the lanes and leaves the sweep
 running. STATUS.drained is set when no sample is left anywhere from the lane capture registers to
-the histogram SRAM writes. Cold queue contents are not included.
+the histogram SRAM writes. Reports in the banks' cold buffers and in the cold queue are not
+included.
 
 A freeze always drains within DRAIN_CYCLES = 2,048 core cycles (1.78 us) of the completion of the
 AHB write that sets it. The worst case has all bank queues full, the sweep urgent, and all
@@ -941,7 +944,9 @@ Configuration crossing
 ``lr_ahb_slave`` on fab_clk and ``lr_csr_core`` on core_clk exchange each access that needs the
 core by a four-phase level handshake. The request and its address, write bit and write data are
 held while the request is high, and the read data and error bit are held while the acknowledge is
-high. No data word crosses without a synchronized strobe that qualifies it.
+high. No data word crosses without a synchronized strobe that qualifies it. The fields and the
+result have no reset and change only when the next access is taken or performed, so a reset of
+either side never changes a field that the other side can still take.
 
 .. list-table::
    :header-rows: 1
@@ -964,7 +969,7 @@ high. No data word crosses without a synchronized strobe that qualifies it.
      - acknowledge level
    * - cfg_rdata, cfg_error
      - core side
-     - result, held while cfg_ack is high
+     - result, held while cfg_ack is high and until the next access is performed
    * - core_reset
      - core side
      - registered core reset level
@@ -1132,7 +1137,8 @@ Timing
      - lanes 350 ps, cold 435 ps, AHB 900 ps in and 800 ps out, other ports 435 ps in func,
        every port 3.0 ns in shift, all against the mean clock arrival
    * - scan_en
-     - constant 0 in func by case analysis, since there is no capture mode
+     - constant 0 in func by case analysis, since there is no capture mode, and timed in shift
+       against both clocks like the other shift ports
    * - port driver, load
      - BUFx4_ASAP7_75t_L, 4 fF
 
