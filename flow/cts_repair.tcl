@@ -152,7 +152,11 @@ utl::report "cts: SRAM clock buffers hung at tap depths [lsort -stride 2 -intege
 
 # A buffer more than 45 um of wire from its tap's driver saw 51 to 59 ps at its input once routed
 # (run 22). Those buffers move halfway to the driver, which splits the wire between the two slews.
+# The SRAM's side of the split carries the macro's pin, and a split of 116 um gave 61.7 ps there once
+# routed (release 1.3 record), so with SRAM_CLOCK_REPEATERS set the buffer stays beside the pin and a
+# repeater takes the halfway point instead.
 set far_limit [expr {45 * [$block getDbUnitsPerMicron]}]
+set repeaters [expr {[info exists ::env(SRAM_CLOCK_REPEATERS)] && $::env(SRAM_CLOCK_REPEATERS)}]
 set moved 0
 foreach sram $srams {
   lassign $sram inst input nets
@@ -164,14 +168,35 @@ foreach sram $srams {
   set driver [[$net getFirstOutput] getBBox]
   set buffer [$input getInst]
   lassign [$buffer getLocation] x y
-  $buffer setLocation [expr {($x + [$driver xCenter]) / 2}] [expr {($y + [$driver yCenter]) / 2}]
+  set x [expr {($x + [$driver xCenter]) / 2}]
+  set y [expr {($y + [$driver yCenter]) / 2}]
+  if {$repeaters} {
+    set repeater [odb::dbInst_create $block $buffer_master "[$inst getName]_clock_repeater"]
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    set link [odb::dbNet_create $block "[$inst getName]_clock_link"]
+    $link setSigType CLOCK
+    $input disconnect
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $link
+    $input connect $link
+  } else {
+    $buffer setLocation $x $y
+  }
   incr moved
 }
 if {$moved} {
+  if {$repeaters} {
+    global_connect
+  }
   detailed_placement
   estimate_parasitics -placement
 }
-utl::report "cts: $moved SRAM clock buffers moved halfway to a far tap"
+if {$repeaters} {
+  utl::report "cts: $moved SRAM clock buffers of a far tap given a repeater halfway"
+} else {
+  utl::report "cts: $moved SRAM clock buffers moved halfway to a far tap"
+}
 
 source [file join [file dirname [info script]] scan_order.tcl]
 

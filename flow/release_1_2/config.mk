@@ -6,6 +6,10 @@ include $(PROJECT_DIR)/flow/config.mk
 # registers missed hold into the core's gated registers by up to 185 ps at SS (release 1.3 record)
 export FLOW_SCAN_FREE = both
 
+# SRAM clocks: a buffer hung on a tap 116 um from the cold queue's first SRAM and moved halfway gave
+# 61.7 ps at the SRAM's clock pin once routed (release 1.3 record), so far taps get a repeater halfway
+export SRAM_CLOCK_REPEATERS = 1
+
 # pins: every signal pin at release 1.0's position and layer, from the committed pin table, ahead of
 # the timing-driven placement; the edge regions of flow/pins.tcl are not needed
 export PRE_IO_PLACEMENT_TCL =
