@@ -362,7 +362,10 @@ def block_figures(session):
         if clock not in session["clocks"]:
             raise Unreadable(f"{port}: path without a known clock ({clock})")
         if direction == "input":
-            if path["start_clock"] != path["end_clock"]:
+            # An input timed against both clocks (scan_en in shift) is checked at the capturing clock,
+            # which holds only where the two clocks share their period.
+            start_clock = session["clocks"].get(path["start_clock"])
+            if start_clock is None or start_clock["period"] != session["clocks"][clock]["period"]:
                 raise Unreadable(f"{port}: launched by {path['start_clock']}, captured by {path['end_clock']}")
             # The model's checks count from the clock pin without the uncertainty, which the parent adds.
             if path["side"] == "max":
