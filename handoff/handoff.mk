@@ -100,3 +100,7 @@ handoff-check-bad:
 	  > $(HANDOFF_WORK)/check_bad.log 2>&1
 	grep -q '^FAIL ports lef: missing lane_valid' $(HANDOFF_WORK)/check_bad.log
 	grep -q '^FAIL timing func slow lane_data\[1\] rise setup' $(HANDOFF_WORK)/check_bad.log
+	! $(HANDOFF_CHECK) --pins tests/cases/handoff_bad_pins.txt --lef tests/cases/handoff_bad.lef \
+	  --netlist tests/cases/handoff_bad.v --model tests/cases/handoff_bad.lib tests/cases/handoff_bad_clocks.timing \
+	  > $(HANDOFF_WORK)/check_bad_clocks.log 2>&1
+	grep -q 'lane_valid: launched by fabric, captured by clk' $(HANDOFF_WORK)/check_bad_clocks.log
