@@ -56,8 +56,7 @@ reason = "request and acknowledge levels of the four-phase configuration handsha
 [[crossing]]
 scheme = "reset"
 from = ["u_ahb_slave.reset_q", "u_clock_control.rst_core_q"]
-modes = ["func"]
-reason = "each domain's registered reset is synchronized into the other domain, where it clears that side's half of the handshake"
+reason = "each domain's registered reset is synchronized into the other domain, where it clears that side's half of the handshake; shift sees the path as well, since scan_en is timed there"
 
 [[crossing]]
 scheme = "qualified"
