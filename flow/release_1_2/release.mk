@@ -196,17 +196,18 @@ power-split:
 r12-power-split: r12-src
 	$(R12_MAKE) power-split
 
-# layout picture of release 1.2's routed design, for the record
+# layout picture of the routed full layout (release 1.3), for the record
 .PHONY: r12-picture
 r12-picture: r12-gds
 	mkdir -p runs $(CHECK_DIR)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R12_RESULTS)/6_final.def PICTURE_FILE=runs/release_1_2_routed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R12_RESULTS)/6_final.def PICTURE_FILE=runs/release_1_3_routed.png \
 	PICTURE_WIDTH=800 PICTURE_ROUTES=1 openroad -no_init -exit flow/picture.tcl > $(CHECK_DIR)/r12_picture.log 2>&1 || \
 	  { tail -5 $(CHECK_DIR)/r12_picture.log; exit 1; }
 
-# DRC windows read by release 1.2's sign-off runs (the plain draw and the seeds), from their run folders
+# DRC windows read by the full layout's sign-off runs (the plain draw and the seeds), from their run
+# folders, into release 1.3's record
 R12_DRC_RUNS ?=
 .PHONY: r12-drc-windows
 r12-drc-windows:
 	$(PYTHON_EXE) eco/drc_windows.py --die 292.842 195.210 --columns 30 --rows 20 $(R12_DRC_RUNS) \
-	  --out runs/release_1_2_drc_windows.txt
+	  --out runs/release_1_3_drc_windows.txt
