@@ -193,3 +193,45 @@ Release 1.2's hold is repaired at a 16 ps margin, and cells with setup slack to 
 flavours ahead of hold repair. Its setup and hold margins meet release 1.2's goals (at least +16 and
 +12 ps), which hold the block to release 1.0's setup margin and release 1.1's hold margin.
 
+Release 1.3
+===========
+
+Release 1.3, release 1.1's function with three repairs and ``scan_en`` timed in shift, laid out in
+full with release 1.2's flow settings and a repeater on each far SRAM clock tap (runs/release_1_3.rst),
+is held to the same grade, derates and limits, at the locked limits alone. Its figures below come from
+its whole sign-off run on run 51 and from the project's scripts on the same layout. Data transitions
+at SS reach 74.1 ps against 80.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.1
+     - Release 1.3 (run 51)
+   * - setup at SS, func
+     - +3.4 ps
+     - +17.5 ps
+   * - setup at SS, shift, with ``scan_en`` timed
+     - not timed
+     - +396.0 ps
+   * - hold at SS, TT, FF
+     - +26.1, +21.6, +12.2 ps
+     - +29.8, +23.6, +12.5 ps
+   * - worst clock transition at SS (own check)
+     - 47.0 ps
+     - 48.7 ps, at a leaf buffer's input
+   * - clock-trunk wire on M5 to M7
+     - 98.82%
+     - 98.70%
+   * - idle power over full load, SS and typical
+     - 7.26%, 4.57%
+     - 6.74%, 4.18%
+   * - SLVT share of cells
+     - 1.05%
+     - 1.06%
+
+In shift, ``scan_en`` is timed against both clocks, and its hold from a change at the fabric clock's
+registers into the core's gated registers is repaired in the flow. The worst setup path at SS runs
+from a bank's stage-5 sample flag through the sample activity to the sweep's idle counter.
+

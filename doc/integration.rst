@@ -236,5 +236,20 @@ shapes) and size with release 1.0's. Its timing differs as the grade report's re
 gives; the function, the registers and the interface are release 1.1's. Each timing model is
 written in a session of its own corner and mode, from an SDC without ``set_driving_cell``, and the
 view check held the five models within 3.6 ps of the block on run 46. Its clock latency at SS is
-363.5 ps by sign-off's figures. Release 1.2 is not signed off (README), so release 1.1 stays the
-release to integrate.
+363.5 ps by sign-off's figures. Release 1.2 is not signed off (README).
+
+Release 1.3
+===========
+
+Release 1.3 is the release to integrate. It is release 1.1's function with three repairs (design
+review, section Release 1.3 repairs) at the same outline, pins and supply straps, built and checked
+as release 1.2 is (``make r12-gds``, ``make r12-handoff``, ``make r12-handoff-check`` and ``make
+r12-pin-compare``), and ID still reads 0x4C520101. The parent sees these differences:
+
+* A refused access ends in ERROR also when a core reset follows the core's acknowledge.
+* Reports waiting for ``cold_ready`` no longer hold STATUS.drained or a TIME_SHIFT change.
+* The shift models carry setup and hold arcs of ``scan_en`` against both clocks.
+
+The view check held the five models within 3.2 ps of the block on run 51, and its clock latency at SS
+is 366.1 ps by sign-off's figures.
+

@@ -45,3 +45,8 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,notes
 44,13c33ce,gds,0.0188,0.000,0.0139,0,0,17574,109359,release 1.2 attempt 7: setup slack spent on area and power; tree of 3388 cells; sign-off slack and power (--only) 122.36 mW; left off
 45,151b33c,gds,0.0120,0.000,0.0117,0,0,17680,110075,release 1.2 attempt 8: leaf clusters of up to 24 sinks; whole sign-off run SIGNOFF FAIL on goals (setup 11.97 ps, hold 11.71 ps, area, power 121.62 mW), 29 checks passed; own scripts, hand-off views and DRC seeds 1-4 passed; dropped, settings back to run 43's (5432a38)
 46,71b5918,gds,0.0186,0.000,0.0143,0,0,17661,109792,release 1.2 committed settings (run 43's) rebuilt by make r12-gds: final DEF equal to run 43's byte for byte and to a clean clone's build; whole sign-off SIGNOFF OPEN (29 passed; open: goals cell_area_um2 17661 and power_mw 121.97); setup and hold from that run; own scripts and hand-off views passed
+47,c4c5636+,gds,0.0140,0.000,0.0142,0,0,,,release 1.3 first form of the lane-1 mend (stamp compare on both entries; 74102 synthesized cells) with scan_en timed in shift; slack and hold from the flow's final figures; dropped for the page compare (review F1)
+48,c4c5636+,gds,0.0132,0.000,0.0136,0,0,,,release 1.3 mends as committed in 6436678 with scan_en repaired against both clocks (73179 synthesized cells); sign-off slack (--only slack and the timing checks) all 36 items passed in both modes; project's clock-transition check FAIL 61.0 ps at SS (cold queue SRAM 0 clock pin) and 51.8 ps (bank 4)
+49,c4c5636+,gds,0.0132,0.000,0.0136,0,0,,,run 48's inputs as committed in a540755 and a97f311 (FLOW_SCAN_FREE=both) in build/r13c: final DEF and netlist equal to run 48's byte for byte
+50,c086869+,gds,,,,,,,,SRAM taps beyond 90 um ranked last: first no effect (the distance test came after the slew test) then the cold queue SRAM hung on a leaf BUFx2 that drove 69.5 ps at SS; dropped
+51,c086869+,gds,0.0175,0.000,0.0125,0,0,17472,,SRAM clock repeater halfway to a far tap (committed in e50bbe9): 10 repeaters; rebuilt byte for byte by make r12-gds at the committed files; whole sign-off SIGNOFF PASS at ab26b71 (30 passed; power 122.47 mW); setup and hold from that run; clock transition 48.7 ps worst at SS with 0 pins over 50 ps; own scripts, views and pin comparison passed

@@ -53,3 +53,21 @@ limestone_rip_1_2,setup_slack_ns,0.018555
 limestone_rip_1_2,synth_cells,72995
 limestone_rip_1_2,timed_endpoints,108576
 limestone_rip_1_2,wire_length_um,790281
+limestone_rip_1_3,bench_idle_end_ns,10792.8
+limestone_rip_1_3,bench_idle_start_ns,9011
+limestone_rip_1_3,bench_samples_per_cycle,2
+limestone_rip_1_3,bench_workload_end_ns,8639.5
+limestone_rip_1_3,bench_workload_start_ns,1512.5
+limestone_rip_1_3,cell_area_um2,17471.5
+limestone_rip_1_3,core_area_um2,55076
+limestone_rip_1_3,die_area_um2,57165.7
+limestone_rip_1_3,excepted_endpoints,280
+limestone_rip_1_3,exceptions,17
+limestone_rip_1_3,hold_slack_ns,0.012467
+limestone_rip_1_3,max_delays_ns,0.869
+limestone_rip_1_3,period_ns,0.869
+limestone_rip_1_3,power_mw,122.474
+limestone_rip_1_3,setup_slack_ns,0.017451
+limestone_rip_1_3,synth_cells,73179
+limestone_rip_1_3,timed_endpoints,134445
+limestone_rip_1_3,wire_length_um,806233
