@@ -433,7 +433,8 @@ Release 1.3 repairs
 Release 1.3 mends three defects of the release 1.1 function and times ``scan_en`` in shift (D1 to
 D4), in one full layout with release 1.2's flow settings. The mends were reviewed before the layout
 by a reviewer who had no part in them and had the requirements, the documents and both RTL trees,
-and the findings are F1 and F2. runs/release_1_3.rst gives the figures of each covering run.
+and the findings are F1 and F2. F1 is mended in release 1.3 and F2 in release 1.4, in a layout of its
+own. runs/release_1_3.rst and runs/release_1_4.rst give the figures of each covering run.
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +490,8 @@ and the findings are F1 and F2. runs/release_1_3.rst gives the figures of each c
        rest of a running pass then ages old-scale stamps at the new rate: a forced pass at shift 4
        followed by TIME_SHIFT 0 reported a page idle 123 ticks after its install, under a threshold
        of 200. The interface applies a TIME_SHIFT write to passes started after it.
-     - minor
-     - Not mended in release 1.3, which carries only D1 to D4. The fix is to wait for the running
-       pass as well before the shift applies.
-     - open (README)
+     - serious
+     - Mended in release 1.4. The new shift applies only when no pass is running, and no age or
+       catch-up pass starts while a shift change is pending, so every pass ages at the shift that
+       it started with.
+     - restamp (its time-shift part); unit proofs shift_kept, pass_shift_kept and pass_after_init

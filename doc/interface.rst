@@ -483,7 +483,7 @@ core performs it has no effect.
    * - 7
      - shift_pending
      - 0
-     - a TIME_SHIFT write waits for the drain
+     - a TIME_SHIFT write waits for the drain and for the end of a running pass
 
 An access other than ID during an init walk is answered with ERROR, so a completed read of
 STATUS always returns init_busy as 0. Firmware recognizes the end of a walk by the first access that
@@ -525,7 +525,8 @@ passes started, after the write completes. For those between the arrival of the 
 core and the completion of the write, either value can apply. A write to IDLE_THRESHOLD applies to
 the words that the sweep visits after the write completes, so a pass running at the write can
 report by either value. A write to TIME_SHIFT sets shift_pending and is followed by the walk
-described in the specification, section Time-shift change. Firmware writes TIME_SHIFT again only
+described in the specification, section Time-shift change. A pass running at the write keeps the
+old shift to its end, so its idle reports are made by the old shift. Firmware writes TIME_SHIFT again only
 after shift_pending reads 0.
 
 Freeze and drain

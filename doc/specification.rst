@@ -584,7 +584,8 @@ bank in the middle of its walk look finished. An age pass that the epoch start c
 and starts when the running pass ends. With the sweep paused and no sample activity, such an epoch
 start still counts a skip, so a later sample or resume runs a catch-up pass, which is exact. A write of 1
 to CONTROL.force_pass starts an age pass at once, with idle reports if the sweep is enabled, and is
-ignored while a pass is active.
+ignored while a pass is active. Age and catch-up passes wait while a time shift is pending
+(Time-shift change).
 
 Sample activity is any valid lane capture register, map record or column request, or any bank
 with a sample in its queue, its pipeline or its result buffer. A report waiting in a bank's cold
@@ -729,10 +730,12 @@ Time-shift change
 
 Stamps taken at one time shift are wrong at another (1,000 ticks at shift 0 would read as 2^19
 cycles at shift 10). A write to TIME_SHIFT sets STATUS.shift_pending and blocks the lanes, and the
-AHB write completes once shift_pending is set. When the block has drained, the new shift applies,
-an init pass clears all last-touch entries, shift_pending is cleared, and the lanes are released
-when the walk ends. The histogram is kept. Samples in flight at the write are processed and binned
-at the old shift.
+AHB write completes once shift_pending is set. When the block has drained and no pass is running,
+the new shift applies, an init pass clears all last-touch entries, shift_pending is cleared, and the
+lanes are released when the walk ends. The histogram is kept. Samples in flight at the write are
+processed and binned at the old shift, and a pass running at the write ages its words at the old
+shift to its end. While shift_pending is set, no age or catch-up pass starts. One that an epoch
+start or CONTROL.force_pass calls for meanwhile waits and starts after the init pass.
 
 ``now`` is not reset by a shift change, and the phase of the prescaler after the change is not
 specified, so a model allows one tick of difference in the first intervals measured after it.
