@@ -5,8 +5,8 @@ DOCS           = $(wildcard doc/*.rst runs/*.rst README.rst)
 
 .PHONY: ci docs function early
 
-# CI checks the function of release 1.0's sources and of the patched design of release 1.3, and builds
-# release 1.3's layout; make signoff signs that layout off.
+# CI checks the function of release 1.0's sources and of the patched design of release 1.4, and builds
+# release 1.4's layout; make signoff signs that layout off.
 # The function checks and release 1.2's layout run side by side; the layout's steps run in order, since
 # they share one work folder, and each without parallel jobs, since the flow's own make rules are not
 # written for them.
@@ -16,7 +16,7 @@ ci: docs
 
 ci-function:
 	$(MAKE) --no-print-directory -j1 function
-	$(MAKE) --no-print-directory -j1 r13-function
+	$(MAKE) --no-print-directory -j1 r14-function
 
 ci-layout:
 	$(MAKE) --no-print-directory -j1 r12-early
@@ -195,14 +195,14 @@ recovery-start: $(RECOVERY_START)
 $(RECOVERY_START): $(RESULTS_DIR)/6_1_fill.odb
 	DESIGN_DEF=$@ DESIGN_ODB=$< $(OPENROAD_EXE) -exit flow/write_def.tcl > $(LOG_DIR)/6_1_fill_def.log
 
-# The whole sign-off of release 1.3, then the comparison of its LEF with release 1.0's, whose layout is
+# The whole sign-off of release 1.4, then the comparison of its LEF with release 1.0's, whose layout is
 # built for it. One whole run of a layout of this size takes most of the machine's 48 GiB, so it runs
 # alone at four threads. Release 1.0's own sign-off stays make signoff-release.
 .PHONY: signoff-release
 signoff:
 	$(MAKE) --no-print-directory -j1 gds r12-gds
 	status=0; \
-	$(MAKE) --no-print-directory -k -j 1 r13-signoff || status=1; \
+	$(MAKE) --no-print-directory -k -j 1 r14-signoff || status=1; \
 	$(MAKE) --no-print-directory r12-pin-compare || status=1; \
 	exit $$status
 

@@ -129,7 +129,7 @@ r12-pin-compare-bad:
 # the early check of the placed layout, the final database check and the equivalence proof
 .PHONY: r12-early r12-flow-check r12-equiv r12-xcheck
 r12-early: r12-place
-	signoff run $(R13_CONFIG) --early $(R12_RESULTS)/3_place.def
+	signoff run $(R14_CONFIG) --early $(R12_RESULTS)/3_place.def
 
 r12-flow-check: r12-gds
 	$(R12_MAKE) flow-check
@@ -152,25 +152,25 @@ r12-release: r12-gds
 	$(R12_MAKE) recovery-start
 	signoff run $(R12_CONFIG) --release -j 4
 
-# Release 1.3 is the layout of this flow signed off at the locked limits alone, without release 1.2's
+# Release 1.4 is the layout of this flow signed off at the locked limits alone, without release 1.2's
 # recovery goals: its function checks, its whole sign-off with the project's own scripts, views, broken
 # copies and unit proofs run in the copy, and its release bars.
-R13_CONFIG = signoff/limestone_rip_1_3.toml
-.PHONY: r13-function r13-signoff r13-release
-r13-function: r12-src
-	signoff run $(R13_CONFIG) --only lock,design,bench,coverage,mutants -j 8
+R14_CONFIG = signoff/limestone_rip_1_4.toml
+.PHONY: r14-function r14-signoff r14-release
+r14-function: r12-src
+	signoff run $(R14_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
-r13-signoff: r12-gds
+r14-signoff: r12-gds
 	status=0; \
 	$(R12_MAKE) recovery-start || status=1; \
-	signoff run $(R13_CONFIG) -j 4 || status=1; \
+	signoff run $(R14_CONFIG) -j 4 || status=1; \
 	$(R12_MAKE) -k own-checks own-checks-bad xcheck xcheck-bad handoff-check handoff-check-bad \
 	  assertions-bad formal formal-bad || status=1; \
 	exit $$status
 
-r13-release: r12-gds
+r14-release: r12-gds
 	$(R12_MAKE) recovery-start
-	signoff run $(R13_CONFIG) --release -j 4 --out build/signoff/limestone_rip_1_3_release
+	signoff run $(R14_CONFIG) --release -j 4 --out build/signoff/limestone_rip_1_4_release
 
 # The project's hand-off targets take the full layout along.
 ifeq ($(ECO_COPY)$(ECO_WITH_HANDOFF),1)
@@ -196,18 +196,18 @@ power-split:
 r12-power-split: r12-src
 	$(R12_MAKE) power-split
 
-# layout picture of the routed full layout (release 1.3), for the record
+# layout picture of the routed full layout (release 1.4), for the record
 .PHONY: r12-picture
 r12-picture: r12-gds
 	mkdir -p runs $(CHECK_DIR)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R12_RESULTS)/6_final.def PICTURE_FILE=runs/release_1_3_routed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(R12_RESULTS)/6_final.def PICTURE_FILE=runs/release_1_4_routed.png \
 	PICTURE_WIDTH=800 PICTURE_ROUTES=1 openroad -no_init -exit flow/picture.tcl > $(CHECK_DIR)/r12_picture.log 2>&1 || \
 	  { tail -5 $(CHECK_DIR)/r12_picture.log; exit 1; }
 
 # DRC windows read by the full layout's sign-off runs (the plain draw and the seeds), from their run
-# folders, into release 1.3's record
+# folders, into release 1.4's record
 R12_DRC_RUNS ?=
 .PHONY: r12-drc-windows
 r12-drc-windows:
 	$(PYTHON_EXE) eco/drc_windows.py --die 292.842 195.210 --columns 30 --rows 20 $(R12_DRC_RUNS) \
-	  --out runs/release_1_3_drc_windows.txt
+	  --out runs/release_1_4_drc_windows.txt

@@ -1,4 +1,4 @@
-# Release 1.3: a full layout of the release 1.1 function with its repairs (the frozen RTL with eco/rtl.patch),
+# Release 1.4: a full layout of the release 1.1 function with its repairs (the frozen RTL with eco/rtl.patch),
 # built from the patched copy in build/r12/src with release 1.2's flow settings (make r12-gds).
 include = "signoff/limestone_rip.limits.toml"
 design = "build/$r12_dir/src/design.json"
