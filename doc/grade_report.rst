@@ -235,3 +235,44 @@ In shift, ``scan_en`` is timed against both clocks, and its hold from a change a
 registers into the core's gated registers is repaired in the flow. The worst setup path at SS runs
 from a bank's stage-5 sample flag through the sample activity to the sweep's idle counter.
 
+
+Release 1.4
+===========
+
+Release 1.4, release 1.3 with the time-shift repair, is a new run of the same flow and settings and
+is held to the same grade, derates and limits. Its figures below come from its whole sign-off run on
+run 52 and from the project's scripts on the same layout (runs/release_1_4.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.3 (run 51)
+     - Release 1.4 (run 52)
+   * - setup at SS, func
+     - +17.5 ps
+     - +16.5 ps
+   * - setup at SS, shift, with ``scan_en`` timed
+     - +396.0 ps
+     - +398.3 ps
+   * - hold at SS, TT, FF
+     - +29.8, +23.6, +12.5 ps
+     - +24.5, +23.1, +13.4 ps
+   * - worst clock transition at SS (own check)
+     - 48.7 ps
+     - 43.7 ps, at an SRAM clock repeater's input
+   * - clock latency and skew at SS (sign-off)
+     - 366.1 ps, 44.9 ps
+     - 345.3 ps, 38.8 ps
+   * - clock-trunk wire on M5 to M7
+     - 98.70%
+     - 98.68%
+   * - idle power over full load, SS and typical
+     - 6.74%, 4.18%
+     - 6.69%, 4.08%
+   * - SLVT share of cells
+     - 1.06%
+     - 0.97%
+
+The worst setup path at SS runs from a bank's stage-5 limit register to its cold-credit register.

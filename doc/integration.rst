@@ -241,15 +241,24 @@ view check held the five models within 3.6 ps of the block on run 46. Its clock 
 Release 1.3
 ===========
 
-Release 1.3 is the release to integrate. It is release 1.1's function with three repairs (design
-review, section Release 1.3 repairs) at the same outline, pins and supply straps, built and checked
-as release 1.2 is (``make r12-gds``, ``make r12-handoff``, ``make r12-handoff-check`` and ``make
-r12-pin-compare``), and ID still reads 0x4C520101. The parent sees these differences:
+Release 1.3 is release 1.1's function with three repairs (design review, section Release 1.3
+repairs) at the same outline, pins and supply straps, built and checked as release 1.2 is. The parent
+sees these differences from release 1.1:
 
 * A refused access ends in ERROR also when a core reset follows the core's acknowledge.
 * Reports waiting for ``cold_ready`` no longer hold STATUS.drained or a TIME_SHIFT change.
 * The shift models carry setup and hold arcs of ``scan_en`` against both clocks.
 
-The view check held the five models within 3.2 ps of the block on run 51, and its clock latency at SS
-is 366.1 ps by sign-off's figures.
+Release 1.4
+===========
 
+Release 1.4 is the release to integrate. It is release 1.3 with the time-shift repair (design review,
+finding F2) at the same outline, pins and supply straps, built and checked as release 1.2 is (``make
+r12-gds``, ``make r12-handoff``, ``make r12-handoff-check`` and ``make r12-pin-compare``), and ID still
+reads 0x4C520101. A TIME_SHIFT write that meets a running pass now keeps STATUS.shift_pending set, and
+the lanes blocked, until that pass has ended, so a time-shift change can hold ready low for up to one
+pass longer than before. An age pass that an epoch start or CONTROL.force_pass asks for during the
+change runs after the init pass.
+
+The view check held the five models within 3.0 ps of the block on run 52, and its clock latency at SS
+is 345.3 ps by sign-off's figures.

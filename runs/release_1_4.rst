@@ -79,3 +79,56 @@ Not tested: a write with samples still in flight, shift changes other than 4 to 
 for the start hold, which needs an epoch start within two cycles of the change (the proof covers it).
 The model closes its windows at the write, so it would call a report that a pass running at the
 write rightly makes at the old shift unexpected; the bench's pages are young, so no run meets this.
+
+Layout and sign-off
+-------------------
+
+Run 52 is ``make r12-gds`` of the mended copy at 8 threads, in a work folder of its own
+(``R12_DIR=r14``), with no change to the flow or its settings. ``make r12-gds`` of the committed files
+at 64004cf in build/r12, and the clean-clone CI run at the same commit, rebuilt its final DEF and
+synthesized netlist byte for byte. The mend adds a few gates to lr_csr_core and lr_sweep, and the
+layout moved as a new run does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off's, SS unless named)
+     - Release 1.3 (run 51)
+     - Release 1.4 (run 52)
+   * - setup, func and shift
+     - +17.5 ps, +396.0 ps
+     - +16.5 ps, +398.3 ps
+   * - hold at SS, TT, FF
+     - +29.8, +23.6, +12.5 ps
+     - +24.5, +23.1, +13.4 ps
+   * - synthesized cells, cell area
+     - 73,179, 17,472 um2
+     - 73,109, 17,567 um2
+   * - wire length
+     - 806,233 um
+     - 764,540 um
+   * - power over the workload window (estimate)
+     - 122.47 mW
+     - 121.38 mW
+   * - clock latency, skew
+     - 366.1 ps, 44.9 ps
+     - 345.3 ps, 38.8 ps
+   * - worst clock transition, own check
+     - 48.7 ps
+     - 43.7 ps
+
+The whole sign-off run at 64004cf on run 52 ended::
+
+   PASS  slack        36 of 36 items passed, 1624 s
+   PASS  drc          3 of 3 items passed, 6256 s
+   PASS  mutants      2 of 2 items passed, 6370 s
+   PASS  faults       2 of 2 items passed, 26 s
+   SIGNOFF PASS limestone_rip_1_4: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Its worst setup path runs from a bank's stage-5 limit register to its cold-credit register
+(g_bank[15]), and its worst FF hold ends at a bank queue record (g_bank[8]). The sign-off DRC deck
+reads 120 of the die's 600 windows a run. Runs with seeds 1 to 6 (``--only drc --seed N`` on the
+build/r14 copy of run 52, whose DEF is the same and whose GDS KLayout's layout comparison found equal
+to build/r12's) were clean too, and the seven runs read 312 windows (runs/release_1_4_drc_windows.txt,
+``make r12-drc-windows``).

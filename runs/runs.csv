@@ -50,4 +50,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,notes
 49,c4c5636+,gds,0.0132,0.000,0.0136,0,0,,,run 48's inputs as committed in a540755 and a97f311 (FLOW_SCAN_FREE=both) in build/r13c: final DEF and netlist equal to run 48's byte for byte
 50,c086869+,gds,,,,,,,,SRAM taps beyond 90 um ranked last: first no effect (the distance test came after the slew test) then the cold queue SRAM hung on a leaf BUFx2 that drove 69.5 ps at SS; dropped
 51,c086869+,gds,0.0175,0.000,0.0125,0,0,17472,,SRAM clock repeater halfway to a far tap (committed in e50bbe9): 10 repeaters; rebuilt byte for byte by make r12-gds at the committed files; whole sign-off SIGNOFF PASS at ab26b71 (30 passed; power 122.47 mW); setup and hold from that run; clock transition 48.7 ps worst at SS with 0 pins over 50 ps; own scripts, views and pin comparison passed
-52,fc31174,gds,0.0165,0.000,0.0134,0,0,17567,,release 1.4 (review F2 mended) in build/r14 with release 1.3 flow settings; 73137 synthesized cells; sign-off timing logic and layout checks (--only timing,logic,layout) passed: setup and hold from that run; power 121.38 mW; own scripts and unit proofs passed; DRC seeds 1 and 2 clean
+52,fc31174,gds,0.0165,0.000,0.0134,0,0,17567,,release 1.4 (review F2 mended) with release 1.3 flow settings in build/r14; 73137 synthesized cells by the synthesis report (73109 by sign-off); rebuilt byte for byte by make r12-gds at 64004cf and by clean-clone CI; whole sign-off SIGNOFF PASS at 64004cf (30 passed; power 121.38 mW); setup and hold from that run; clock transition 43.7 ps worst at SS; DRC seeds 1 to 6 clean; own scripts and views (3.0 ps) passed

@@ -71,3 +71,21 @@ limestone_rip_1_3,setup_slack_ns,0.017451
 limestone_rip_1_3,synth_cells,73179
 limestone_rip_1_3,timed_endpoints,134445
 limestone_rip_1_3,wire_length_um,806233
+limestone_rip_1_4,bench_idle_end_ns,10792.8
+limestone_rip_1_4,bench_idle_start_ns,9011
+limestone_rip_1_4,bench_samples_per_cycle,2
+limestone_rip_1_4,bench_workload_end_ns,8639.5
+limestone_rip_1_4,bench_workload_start_ns,1512.5
+limestone_rip_1_4,cell_area_um2,17566.7
+limestone_rip_1_4,core_area_um2,55076
+limestone_rip_1_4,die_area_um2,57165.7
+limestone_rip_1_4,excepted_endpoints,280
+limestone_rip_1_4,exceptions,17
+limestone_rip_1_4,hold_slack_ns,0.013435
+limestone_rip_1_4,max_delays_ns,0.869
+limestone_rip_1_4,period_ns,0.869
+limestone_rip_1_4,power_mw,121.377
+limestone_rip_1_4,setup_slack_ns,0.016509
+limestone_rip_1_4,synth_cells,73109
+limestone_rip_1_4,timed_endpoints,134445
+limestone_rip_1_4,wire_length_um,764540
