@@ -80,6 +80,18 @@ for the start hold, which needs an epoch start within two cycles of the change (
 The model closes its windows at the write, so it would call a report that a pass running at the
 write rightly makes at the old shift unexpected; the bench's pages are young, so no run meets this.
 
+Register reads
+--------------
+
+Every read that completes with OKAY, in every run of the bench, must return 0 in the bits that the
+interface's register map leaves unlisted: the model's zero_bits gives, for each mapped address, the
+bits outside its fields, with CONTROL.force_pass and the whole of STATUS_CLEAR and HIST_CLEAR, which
+read 0. The check stands in the bench's AHB agent, where each transfer completes, so it covers reads
+whose value a test can only bound, such as COARSE_TIME in the ahb and restamp runs. The fault
+coarse_time_high_bit (tests/faults/coarse_time_high_bit.patch, COARSE_TIME bit 13 read as 1) is an
+entry of signoff/limestone_rip_1_4.toml that the ahb run at seed 7 must catch. Release 1.0's frozen
+bench (tb/ and model/) does not have the check; the patched bench, which CI runs, has it.
+
 Layout and sign-off
 -------------------
 

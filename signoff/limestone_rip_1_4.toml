@@ -89,6 +89,11 @@ fails = "crossings:synchroniser/u_ahb_slave.request_q"
 release = true
 
 [[fault]]
+patch = "tests/faults/coarse_time_high_bit.patch"
+build = "make r12-src"
+fails = "bench:run/test=ahb,seed=7"
+
+[[fault]]
 name = "scan_order"
 needs = ["build/$r12_dir/flow/results/asap7/limestone_rip/base/6_final.v"]
 build = "make -f Makefile -f tests/faults/faults.mk fault-r12-scan-order"
