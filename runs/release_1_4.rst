@@ -92,6 +92,27 @@ coarse_time_high_bit (tests/faults/coarse_time_high_bit.patch, COARSE_TIME bit 1
 entry of signoff/limestone_rip_1_4.toml that the ahb run at seed 7 must catch. Release 1.0's frozen
 bench (tb/ and model/) does not have the check; the patched bench, which CI runs, has it.
 
+With the fault planted in a copy, ``signoff run signoff/limestone_rip_1_4.toml --only bench`` failed
+three of the twelve runs, each at its first COARSE_TIME read, and passed the other nine::
+
+   fail run/test=ahb,seed=7: ... read of 0x0018 returned 0x000026bd, with bits 0x00002000 set outside its fields
+   fail run/test=ahb,seed=10,fab_period_ns=3.5: ... read of 0x0018 returned 0x00003116, with bits 0x00002000 set outside its fields
+   fail run/test=restamp,seed=31: ... read of 0x0018 returned 0x00002f81, with bits 0x00002000 set outside its fields
+
+The whole sign-off run at 6fc243a, on the layout that ``make r12-gds`` built from the committed files
+(its final DEF and synthesized netlist are run 52's byte for byte), ended in SIGNOFF PASS with 31
+checks passed (antenna, rebuilt and levels not applicable). Bench (16 of 16 items) and gate-level
+simulation (24 of 24) passed with the check, the faults check caught all three of its faults, and the
+mutant check still caught 26 of 30 and 20 of 20: the check kills none of the survivors 0, 4, 6 and 21.
+Its slack, area and power figures equal run 52's first record, and the record check passed::
+
+   PASS  bench        16 of 16 items passed, 3350 s
+   PASS  gatesim      24 of 24 items passed, 7693 s
+   PASS  mutants      2 of 2 items passed, 9025 s
+   PASS  faults       3 of 3 items passed, 212 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS limestone_rip_1_4: 31 passed; not applicable: antenna, rebuilt, levels
+
 Layout and sign-off
 -------------------
 
